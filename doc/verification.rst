@@ -114,8 +114,10 @@ test=backpressure res_ready low for 24 cycles from   Every result after a freeze
                   resets; both idle_gating settings
 test=core_reset   core_rst_n for 32 cycles in        Operation and AHB access in the first    DR-5, resets
                   mid-traffic, in each core_clk      cycle after the release; commit whole or
-                  cycle of a commit, a table read    not at all; op_ready and core_ready
-                  and a CONTROL write; a reset in    bounds
+                  cycle of a commit, a table read,   not at all; op_ready and core_ready
+                  a CONTROL write and a CONTROL      bounds; some table reads behind the
+                  write with a table read queued     CONTROL write end in ERROR
+                  behind it; a reset in
                   mid-accumulation, then MAC and
                   DRAIN
 test=fab_reset    fab_rst_n for 16 cycles in         Table write in the first cycle after the DR-6, resets
@@ -126,9 +128,11 @@ test=both_resets  Both resets together at their      Accesses after each release
                   minimum lengths, from random
                   traffic on both sides
 test=rewrite      Rewrites of the active set, of     Old or new entry before the OKAY, new    DR-1
-                  the prefetched set and of all 16   entry after it, in every lane
-                  lanes, and a commit swept over 24
-                  cycles around a demand load
+                  the prefetched set and of all 16   entry after it, in every lane; the new
+                  lanes, a commit swept over 24      entry after a commit that restarts a
+                  cycles around a demand load, and   load of its set
+                  16 commits swept over a demand
+                  load that cuts off a prefetch
 test=short_runs   Runs of 8, 12 and 16 with          Rates 0.667, 0.857 and 1 of the          DR-4
                   prefetch, runs of 64 without       specification, section Sequencer, and
                                                      64/67 without prefetch; prints each rate
@@ -156,6 +160,34 @@ Running
 all twelve. One run can be repeated with the command file beside its log. The model's test is
 ``python3 model/test_model.py``, and ``python3 model/make_vectors.py`` rewrites the vector file.
 
+Coverage
+--------
+
+Sign-off measures line and branch coverage of the RTL over the twelve runs, with each module's
+instances counted as one. Every line and every branch of the top level is reached, so the coverage
+settings hold no exclusion.
+
+========== ==================== ====================
+Figure     Before the additions After the additions
+========== ==================== ====================
+Lines      404 of 409 (98.8 %)  409 of 409 (100 %)
+Branches   143 of 145 (98.6 %)  145 of 145 (100 %)
+========== ==================== ====================
+
+Two branches were reached only after test=core_reset and test=rewrite were extended, because each
+needs a timing that no other run produces:
+
+* A core access whose address phase is taken while the handshake of the access before it is still
+  returning to zero ends with ERROR when core_ready falls in that time. test=core_reset now queues a
+  table read behind a CONTROL write and sweeps the reset over both, and requires at least one of
+  these reads to end in ERROR. Note that a copy of the slave without this branch gives the same
+  ERROR one fab_clk cycle later from its next state, which the bench does not tell apart.
+* A TABLE_MU commit restarts a load of its own set only when it takes the bank in the middle of that
+  load. An AHB access waits at most four cycles for a bank, so this needs loads back to back, as when
+  a demand load cuts off a prefetch. test=rewrite now sweeps the demand over the prefetch and the
+  commit over both, and the operations accepted after each OKAY must use the new entry. A copy of
+  the sequencer that skips the restart fails this run with a result mismatch in the rewritten lane.
+
 What is not checked
 -------------------
 
@@ -164,7 +196,7 @@ exact cycle of a freeze and of each load is internal, so the bench checks their 
 latency, no loss) instead. Gate-level runs, coverage and mutants use these same runs through
 sign-off.
 
-The twelve runs take about 16 s of simulation on the RTL. Sign-off's mutant check, run on the RTL
+The twelve runs take about 17 s of simulation on the RTL. Sign-off's mutant check, run on the RTL
 with these runs, caught 29 of 30 mutants over all modules and 18 of 20 in control logic. The three
 survivors change nothing that the ports show in these runs: the reset term of a slot's clock gate
 (slots are always loaded before use after a reset), the busy term of the idle clock gate (power
