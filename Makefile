@@ -11,6 +11,7 @@ all: ci
 
 include flow/flow.mk
 include flow/top.mk
+include tests/scan/scan.mk
 
 # Reference model against exact modular arithmetic
 model-test:
@@ -47,6 +48,29 @@ early: tile-place top-synth
 	signoff run -j 4 signoff/vmu_top.toml --early $(TOP_SYNTH_NETLIST) --out build/signoff/early_top
 
 ci: model-test xprop function placed-checks early
+
+# Full sign-off
+# Every level is built to GDS, each is signed off in both modes at every corner, and the
+# project's own checks follow. A miss of an own check that stands in signoff/pending under its
+# key (the target's name with underscores) is reported and the run goes on.
+SIGNOFF_JOBS ?= 4
+PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets
+
+signoff: top-final
+	status=0; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_tile.toml --out build/signoff/vmu_tile || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml --out build/signoff/vmu_top || status=1; \
+	for check in $(PROJECT_CHECKS); do \
+		key=$$(echo $$check | tr - _); \
+		if ! $(MAKE) --no-print-directory $$check; then \
+			if grep -Eq "^$$key[[:space:]]" signoff/pending; then \
+				echo "$$check: missed, listed in signoff/pending"; \
+			else \
+				status=1; \
+			fi; \
+		fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*
