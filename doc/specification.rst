@@ -642,14 +642,15 @@ drawn and the north row mirrors it about the x axis, so both turn their pin edge
 Tile size
 ~~~~~~~~~
 
-The tile is sized for 58% utilization after routing. Synthesis gives 2,144 um2 of cells. Scan, taps,
-the clock tree and hold buffers bring it to about 2,470 um2 after the tree, and routing adds about 1%,
-so about 2,490 um2 at 58% needs a core of about 4,300 um2.
+The tile is sized for 58% utilization after routing. Synthesis gives 2,144 um2 of cells. The first
+routed tile, 61.776 x 73.98 um, came to 2,286 um2 of cells with scan, taps, the clock tree and hold
+buffers (53.4% of its core), so 58% needs a core of about 3,940 um2.
 
 The die must be about 8:3. With a tile W x H, 5 um channels, a 48 um spine and a 2 um edge margin,
 the die is (8W + 39) by (2H + 52) um, and 8:3 gives W = (16H + 299) / 24. With H a whole number of
 row pairs (so that the mirrored row keeps its rails) and W on the 0.432 um site and M5 track grid,
-the tile is 61.776 x 73.98 um, of which the core is the tile less 1.08 um on each side.
+the tile is 59.616 x 70.74 um, of which the core is the tile less 1.08 um on each side
+(57.456 x 68.58 um, 3,940 um2).
 
 Die
 ~~~
@@ -657,13 +658,13 @@ Die
 ================================= =================================================================
 Item                              Value
 ================================= =================================================================
-Die                               533.208 x 199.96 um (8W + 39 by 2H + 52), aspect 2.667
-Columns                           tiles start at x = 2 + 66.776 j um, snapped to the M5 track grid
+Die                               515.928 x 193.48 um (8W + 39 by 2H + 52), aspect 2.667
+Columns                           tiles start at x = 2 + 64.616 j um, snapped to the M5 track grid
 Channels                          about 5 um, no rows, a hard placement blockage and routing
                                   obstructions on M1 to M6
-Spine                             y = 75.98 to 123.98 um, centre line 99.98 um, 169 rows
+Spine                             y = 72.74 to 120.74 um, centre line 96.74 um
 Banks                             bank b centred under the channel between columns 2b and 2b+1,
-                                  unrotated, y = 79.0 to 121.0 um, 2 um halo
+                                  unrotated, y = 75.74 to 117.74 um, 2 um halo
 Operand pins                      north edge, M7, lane order above each column; op_valid, op_ready
                                   and op_cmd over the middle channel
 Result pins                       south edge, M7, lane order below each column; res_valid and
@@ -715,7 +716,11 @@ VDD and VSS are fed from above M9 through 16 um bump pads on a 50 um pitch for e
 grid has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds rails and M5
 and M6 straps in the spine, and an M8 (horizontal) and M9 (vertical) mesh over the whole die. Via
 stacks join the M8 straps to the tiles' M6 pins through small M7 landing pads, and M7 carries no
-supply strap, so the operand and result wires keep it.
+supply strap, so the operand and result wires keep it. The stacks stand every 3.84 um along each
+strap, in the same columns on every strap of a tile, and the operand and result pins sit on M7
+tracks at least 0.6 um from those columns. The global router gives a routing cell (0.57 um) that
+holds a pad no vertical capacity, and nothing over the tiles runs east-west below M8, so a wire that
+started in such a cell could not leave it.
 
 The static drop limit of 2.5% is shared as 0.5% inside the tile and 2.0% in the top, because the tile
 is fed along the whole length of its M6 pins while the top carries the current of every tile from the

@@ -30,14 +30,13 @@ export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# Synthesis gives 2,140 um2 of cells. Scan, taps, the clock tree with its repair and 1,260 hold
-# buffers (most of them on the scan chain) made 2,470 um2 after the tree, and routing adds about
-# 1%, so 2,490 um2 at 58% needs a core of 4,290 um2. With the outline relation
-# W = (16 H + 299) / 24 of the unit's 8:3 die and 1.08 um margins, that is 61.8 x 74.0 um.
-# H is a whole number of row pairs, so that the mirrored north row keeps its rails, and W a
-# multiple of 0.432 um, on both the site and the M5 track grid.
-export DIE_AREA         = 0 0 61.776 73.98
-export CORE_AREA        = 1.08 1.08 60.696 72.9
+# The first routed tile had 2,286 um2 of cells (scan, taps, tree and hold buffers included), so
+# 58% needs a core of 3,940 um2. With the outline relation W = (16 H + 299) / 24 of the unit's
+# 8:3 die and 1.08 um margins, that is 59.616 x 70.74 um. H is a whole number of row pairs, so
+# that the mirrored north row keeps its rails, and W a multiple of 0.432 um, on both the site and
+# the M5 track grid.
+export DIE_AREA         = 0 0 59.616 70.74
+export CORE_AREA        = 1.08 1.08 58.536 69.66
 export FOOTPRINT_TCL    = $(TILE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(VMU_SCRIPTS)/scan_replace.tcl
 export PDN_TCL          = $(TILE_FLOW)/pdn.tcl

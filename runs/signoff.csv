@@ -1,0 +1,24 @@
+name,figure,value
+vmu_tile,bench_ahb_wait_max,11
+vmu_tile,bench_idle_end_ns,6197.01
+vmu_tile,bench_idle_start_ns,5819.41
+vmu_tile,bench_lanes,16
+vmu_tile,bench_load_end_ns,5772.21
+vmu_tile,bench_load_start_ns,2810.88
+vmu_tile,bench_ops_per_cycle,1
+vmu_tile,bench_rate_run12,0.8614
+vmu_tile,bench_rate_run16,1
+vmu_tile,bench_rate_run64_demand,0.9552
+vmu_tile,bench_rate_run8,0.6724
+vmu_tile,cell_area_um2,2282.73
+vmu_tile,core_area_um2,3940.33
+vmu_tile,die_area_um2,4217.24
+vmu_tile,excepted_endpoints,0
+vmu_tile,exceptions,4
+vmu_tile,hold_slack_ns,0.006188
+vmu_tile,period_ns,0.943
+vmu_tile,power_mw,4.95248
+vmu_tile,setup_slack_ns,0.088636
+vmu_tile,synth_cells,15395
+vmu_tile,timed_endpoints,6692
+vmu_tile,wire_length_um,58446.9
