@@ -13,14 +13,9 @@ TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 TOP_PLACED_ODB    := $(TOP_RESULTS)/3_place.odb
 
 # Tile views
-# Until the tile flow writes its own abstract, the top takes one of the tile with its clock tree,
-# written into build/top/tile_abstract; TOP_TILE_VIEWS points elsewhere once that exists. The
-# placed tile has no tree yet, and its unbuffered clock nets would put about 700 ps of insertion
-# into the model.
-TILE_ABSTRACT_DIR := $(TOP_BUILD)/tile_abstract
-TOP_TILE_VIEWS    ?= $(TILE_ABSTRACT_DIR)
-TOP_TILE_ODB      ?= $(TILE_RESULTS)/4_cts.odb
-TOP_TILE_VIEW_FILES := $(addprefix $(TOP_TILE_VIEWS)/,vmu_tile.lef vmu_tile_slow.lib vmu_tile_typical.lib vmu_tile_fast.lib)
+# The top reads the routed tile's abstract and its timing views, each written in a session of its
+# own corner by the tile flow.
+TOP_TILE_VIEWS := $(TILE_VIEWS_DIR)
 
 # DONT_USE_CELLS goes on ORFS's command line, because the platform assigns the list after the
 # design's settings. DFFHQx4 has no scan twin, so synthesis must not map to it.
@@ -34,19 +29,12 @@ TOP_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOM
 
 # Stage stamps
 # A stage runs again only when the content of one of its inputs changes. Each stamp is named by
-# a hash of its inputs and of the stage before it, so a change reaches every later stage. The own
-# abstract follows the tile flow's hash of its tree stage, which is known before it is built.
+# a hash of its inputs and of the stage before it, so a change reaches every later stage. The
+# tile's views count as an input through the tile flow's own hash.
 top_hash = $(firstword $(shell (echo '$(2)'; cat $(1)) | sha256sum))
 
-TOP_ABSTRACT_HASH := $(call top_hash,$(TOP_FLOW)/tile_abstract.tcl \
-	$(TOP_ROOT)/constraints/vmu_tile_func.sdc,$(TILE_CTS_HASH))
-ifeq ($(TOP_TILE_VIEWS),$(TILE_ABSTRACT_DIR))
-TOP_VIEWS_HASH := $(TOP_ABSTRACT_HASH)
-TOP_VIEWS := $(TOP_STAMPS)/abstract-$(TOP_ABSTRACT_HASH)
-else
-TOP_VIEWS_HASH := $(call top_hash,$(TOP_TILE_VIEW_FILES),)
-TOP_VIEWS := $(TOP_TILE_VIEW_FILES)
-endif
+TOP_VIEWS_HASH := $(TILE_VIEWS_HASH)
+TOP_VIEWS := $(TILE_VIEWS_STAMP)
 
 TOP_RTL := $(filter-out $(TOP_ROOT)/rtl/vmu_tile%,$(sort $(wildcard $(TOP_ROOT)/rtl/vmu_*.sv)))
 TOP_SYNTH_HASH := $(call top_hash,$(TOP_RTL) $(TOP_CONFIG) $(TOP_FLOW)/set_rc.tcl $(TOP_FLOW)/synth_keep.tcl \
@@ -74,30 +62,14 @@ top_cell_mix = TOP_DB=$(TOP_RESULTS)/$(1) openroad -no_init -no_splash -threads 
 # Stages from the clock tree on read the placement settings and backend.mk
 TOP_ORFS_BACKEND = $(subst DESIGN_CONFIG=$(TOP_CONFIG),DESIGN_CONFIG=$(TOP_BACKEND),$(TOP_ORFS))
 
-.PHONY: top-tile-abstract top-synth top-floorplan top-place top-bumps top-cts top-route top-final
+.PHONY: top-synth top-floorplan top-place top-bumps top-cts top-route top-final
 
-top-tile-abstract: $(TOP_STAMPS)/abstract-$(TOP_ABSTRACT_HASH)
 top-synth: $(TOP_SYNTH_STAMP)
 top-floorplan: $(TOP_FLOORPLAN_STAMP)
 top-place: $(TOP_PLACE_STAMP)
 top-cts: $(TOP_CTS_STAMP)
 top-route: $(TOP_ROUTE_STAMP)
 top-final: $(TOP_FINAL_STAMP)
-
-# Own abstract of the tile, one corner a session
-# An abstract that is up to date needs no tile tree, so tile-cts is made only for a new one.
-TOP_ABSTRACT_STAMP := $(TOP_STAMPS)/abstract-$(TOP_ABSTRACT_HASH)
-$(TOP_ABSTRACT_STAMP): | $(if $(wildcard $(TOP_ABSTRACT_STAMP)),,tile-cts)
-	rm -f $(TOP_STAMPS)/abstract-*
-	mkdir -p $(TILE_ABSTRACT_DIR) $(TOP_STAMPS)
-	for corner in fast typical slow; do \
-		TILE_ODB=$(TOP_TILE_ODB) TILE_SDC=$(TOP_ROOT)/constraints/vmu_tile_func.sdc \
-		VIEW_CORNER=$$corner VIEW_DIR=$(TILE_ABSTRACT_DIR) FLOW_HOME=$(FLOW_HOME) \
-		openroad -no_init -no_splash -threads $(TOP_THREADS) \
-			-log $(TILE_ABSTRACT_DIR)/abstract_$$corner.log -exit $(TOP_FLOW)/tile_abstract.tcl \
-			|| exit 1; \
-	done
-	touch $@
 
 $(TOP_SYNTH_STAMP): | $(TOP_VIEWS)
 	rm -f $(TOP_STAMPS)/synth-*

@@ -64,6 +64,7 @@ set root [clock_buffer clk_root $trunk $die_centre $spine_centre]
 # The halves get a repeater each 50 um out from the centre, so that neither lands on a bank.
 # Pair buffers sit 14 um west of the bank between their two columns.
 set column_taps {}
+set column_quarters {}
 foreach side {0 1} {
   set sign [expr { $side == 0 ? -1 : 1 }]
   set half_x [expr { $die_centre + $sign * 50.0 }]
@@ -80,13 +81,16 @@ foreach side {0 1} {
         $iterm connect $tap
       }
       dict set column_taps $column $tap
+      dict set column_quarters $column $quarter
     }
   }
 }
 
 # Register roots
-# Each column's registers, latches and clock gates hang on a root of their own, which the
-# post-tree step delays until they meet the tiles' flip-flops.
+# Each column's registers, latches and clock gates hang on a root of their own. The roots branch
+# off the quarter buffers, two levels above the column taps, because the tree below them is deeper
+# than the tile's own. Taken from the taps, the latest registers came 87 ps after the tiles'
+# flip-flops and 571 ps from the port. The post-tree step balances the two.
 set tree_nets {}
 foreach column [lsort -integer [dict keys $sinks]] {
   set sum_x 0.0
@@ -94,7 +98,7 @@ foreach column [lsort -integer [dict keys $sinks]] {
     set sum_x [expr { $sum_x + [[$iterm getBBox] xCenter] / double($dbu) }]
   }
   set root_x [expr { $sum_x / [llength [dict get $sinks $column]] }]
-  set register_net [clock_buffer "clk_registers_$column" [dict get $column_taps $column] \
+  set register_net [clock_buffer "clk_registers_$column" [dict get $column_quarters $column] \
     $root_x [expr { $spine_centre - 4.0 }]]
   foreach iterm [dict get $sinks $column] {
     $iterm connect $register_net

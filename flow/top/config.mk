@@ -11,7 +11,7 @@ export PLATFORM         = asap7
 # Tile and bank views
 # TILE_VIEWS holds vmu_tile.lef and vmu_tile_{slow,typical,fast}.lib, each timing view
 # written in a session of its own corner.
-TILE_VIEWS             ?= $(VMU_ROOT)/build/top/tile_abstract
+TILE_VIEWS             ?= $(VMU_ROOT)/build/tile/views
 BANK_LEF                = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 BANK_LIB                = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LEFS  = $(TILE_VIEWS)/vmu_tile.lef $(BANK_LEF)
@@ -45,6 +45,8 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 export TAPCELL_TCL      = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL          = $(TOP_FLOW_DIR)/pdn.tcl
+# The ports are placed again once the grid exists, on M7 tracks clear of its pads.
+export POST_PDN_TCL     = $(TOP_FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -76,8 +76,11 @@ add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles: their M6 pins reach the M8 straps
+# Each stack leaves an M7 pad in the operand and result tracks, and the global router gives every
+# routing cell that holds one no vertical capacity. Stacks every 3.84 um line up in the same
+# columns on every strap of a tile, and pins.tcl keeps the ports out of those columns.
 define_pdn_grid -name tiles -macro -cells vmu_tile -voltage_domains CORE -grid_over_pg_pins
-add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch 0.078 -split_cuts {M7 1.28}
+add_pdn_connect -grid tiles -layers {M6 M8} -cut_pitch 0.078 -split_cuts {M7 3.84}
 
 # Banks: their M4 rails reach the spine's M5 straps
 define_pdn_grid -name banks -macro -cells fakeram_256x64 -voltage_domains CORE \

@@ -7,6 +7,12 @@
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M8 1.0
 
+# M7 carries only the straight operand and result wires over the tiles, with no cell pins below
+# to crowd it, so it gets its full track count. With the platform's 25% reduction the routing
+# cells beside the grid's pads filled up and 877 gcells still overflowed after 20 extra
+# iterations; with none, one did.
+set_global_routing_layer_adjustment M7 0.0
+
 # Setup repair after routing must not chase shift paths at 943 ps, as after placement. The
 # post-route hook releases them again.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]

@@ -41,18 +41,26 @@ proc mean { values } {
   return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
 }
 
+# Tile flip-flop arrivals by column, from the tile clock pins
 proc tile_flop_arrivals { } {
-  global columns tile_master tile_insertion
-  set arrivals {}
-  for { set column 0 } { $column < $columns } { incr column } {
-    foreach pin [get_pins -of_objects [get_nets clk_tap_${column}_net]] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if { $iterm != "NULL" && [[$iterm getInst] getMaster] == $tile_master } {
-        lappend arrivals [expr { [get_property $pin arrival_max_rise] + $tile_insertion }]
-      }
+  global block columns tile_master tile_insertion
+  set arrivals [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst getMaster] != $tile_master } {
+      continue
     }
+    set pin [get_pins "[$inst getName]/core_clk"]
+    set column [tile_column $inst]
+    dict lappend arrivals $column [expr { [get_property $pin arrival_max_rise] + $tile_insertion }]
   }
   return $arrivals
+}
+
+proc tile_column { inst } {
+  global dbu margin tile_width channel columns
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+  return [expr { max(0, min($columns - 1, int(($x - $margin) / ($tile_width + $channel)))) }]
 }
 
 # Register clock pins by leaf net, with their column and arrival at SS
@@ -65,9 +73,7 @@ proc leaf_arrivals { } {
     if { [$inst getMaster] == $tile_master || [$inst getMaster] == $bank_master } {
       continue
     }
-    set box [$inst getBBox]
-    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
-    set column [expr { max(0, min($columns - 1, int(($x - $margin) / ($tile_width + $channel)))) }]
+    set column [tile_column $inst]
     set name [[$iterm getNet] getName]
     if { ![dict exists $leaves $name] } {
       dict set leaves $name [list $column {}]
@@ -80,13 +86,57 @@ proc leaf_arrivals { } {
 }
 
 # Register balance
-# Gated leaves arrive later than free ones by the clock gate and its own subtree. Each column's
-# root is delayed until its latest leaf meets the tiles' flip-flops at SS, then each earlier leaf
-# gets buffers of its own, one a pass, until it is within half a stage of them.
-set target [mean [tile_flop_arrivals]]
-utl::info FLW 974 "tile insertion [format %.1f $tile_insertion] ps, tile flip-flops at [format %.1f $target] ps"
+# The latest register leaf or the tiles' flip-flops set the target. A column's tile clock pins
+# get a stage of their own when they are early by more than half of one (about 50 ps with two
+# tile pins on it). Each column's root is then delayed until its latest leaf meets the target,
+# and each earlier leaf gets buffers of its own, one a pass, until it is within half a stage of it.
 set delay_master BUFx4_ASAP7_75t_L
 set half_stage 15.0
+set half_tile_stage 25.0
+
+set latest_leaf 0.0
+dict for { name leaf } [leaf_arrivals] {
+  set latest_leaf [expr { max($latest_leaf, [mean [lindex $leaf 1]]) }]
+}
+set tile_flops [tile_flop_arrivals]
+set tile_mean [mean [concat {*}[dict values $tile_flops]]]
+set target [expr { max($latest_leaf, $tile_mean) }]
+utl::info FLW 974 "tile insertion [format %.1f $tile_insertion] ps, tile flip-flops at\
+  [format %.1f $tile_mean] ps, latest register leaf at [format %.1f $latest_leaf] ps"
+
+# Tile clock pins
+set tile_stages [dict create]
+for { set pass 0 } { $pass < 8 } { incr pass } {
+  set inserted 0
+  dict for { column arrivals } [tile_flop_arrivals] {
+    if { $target - [mean $arrivals] < $half_tile_stage } {
+      continue
+    }
+    set pins {}
+    foreach inst [$block getInsts] {
+      if { [$inst getMaster] == $tile_master && [tile_column $inst] == $column } {
+        lappend pins [get_pins "[$inst getName]/core_clk"]
+      }
+    }
+    set tap [$block findInst "clk_tap_$column"]
+    set location [$tap getLocation]
+    dict incr tile_stages $column
+    set stage [dict get $tile_stages $column]
+    insert_buffer -buffer_cell $delay_master -load_pins $pins \
+      -location [list [expr { [lindex $location 0] / double($dbu) }] [expr { [lindex $location 1] / double($dbu) }]] \
+      -buffer_name "clk_tile_delay_${column}_$stage" -net_name "clk_tile_delay_${column}_$stage"
+    incr inserted
+  }
+  if { $inserted == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for { column arrivals } [tile_flop_arrivals] {
+  utl::info FLW 978 "column $column: [expr {[dict exists $tile_stages $column] ? [dict get $tile_stages $column] : 0}] tile pin stages, tile flip-flops at [format %.1f [mean $arrivals]] ps"
+}
+set target [expr { max($latest_leaf, [mean [concat {*}[dict values [tile_flop_arrivals]]]]) }]
+utl::info FLW 979 "register target [format %.1f $target] ps"
 
 set root_stages [dict create]
 for { set pass 0 } { $pass < 16 } { incr pass } {
@@ -105,7 +155,8 @@ for { set pass 0 } { $pass < 16 } { incr pass } {
     }
     set root [$block findInst "clk_registers_$column"]
     set box [$root getBBox]
-    set stage [dict incr root_stages $column]
+    dict incr root_stages $column
+    set stage [dict get $root_stages $column]
     insert_buffer -buffer_cell $delay_master -load_pins [get_pins clk_registers_$column/A] \
       -location [list [expr { [$box xMin] / double($dbu) }] [expr { [$box yMin] / double($dbu) }]] \
       -buffer_name "clk_delay_${column}_$stage" -net_name "clk_delay_${column}_$stage"
