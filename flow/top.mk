@@ -7,6 +7,7 @@ TOP_BUILD    := $(TOP_ROOT)/build/top
 TOP_RESULTS  := $(TOP_BUILD)/results/asap7/vmu_top/base
 TOP_STAMPS   := $(TOP_BUILD)/stamps
 TOP_THREADS  := 4
+TOP_ROUTE_THREADS := 12
 FLOW_HOME    ?= /opt/orfs/flow
 
 TOP_SYNTH_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
@@ -99,10 +100,13 @@ $(TOP_CTS_STAMP): | $(TOP_PLACE_STAMP)
 	$(call top_cell_mix,4_cts.odb)
 	touch $@
 
+# Detailed routing is most of the top's run, so it gets more threads than the other stages.
 $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 	rm -f $(TOP_STAMPS)/route-*
 	$(TOP_ORFS_BACKEND) clean_route
-	$(TOP_ORFS_BACKEND) do-route
+	$(TOP_ORFS_BACKEND) do-5_1_grt
+	$(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS_BACKEND)) \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_cell_mix,5_route.odb)
 	touch $@
 
