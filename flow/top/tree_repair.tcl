@@ -197,7 +197,26 @@ utl::info FLW 976 "$padded leaf buffers, leaves from [format %.1f [tcl::mathfunc
 # Table banks onto the register tree
 # The tree builder would have put the banks on its macro tree with the tiles, ahead of the
 # registers. Bank b takes the balanced leaf of column 2b or 2b + 1 whose driver lies nearest its
-# clock pin, so that it is clocked with the registers around it.
+# clock pin, so that it is clocked with the registers around it. Only leaves with no clock gate
+# above them qualify: on a gated leaf the bank would miss every cycle that gate is closed.
+proc gated_leaf { net } {
+  for { set depth 0 } { $depth < 32 } { incr depth } {
+    set driver [net_driver $net]
+    if { $driver == "NULL" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![regexp {^(BUF|INV|CKINV|HB)} $master] } {
+      utl::error FLW 980 "clock net [$net getName] is driven by $master"
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  utl::error FLW 981 "clock net [$net getName] is over 32 stages deep"
+}
+
 set leaves [leaf_arrivals]
 foreach inst [$block getInsts] {
   if { [$inst getMaster] != $bank_master } {
@@ -215,7 +234,7 @@ foreach inst [$block getInsts] {
     }
     set net [$block findNet $name]
     set driver [net_driver $net]
-    if { $driver == "NULL" } {
+    if { $driver == "NULL" || [gated_leaf $net] } {
       continue
     }
     set box [$driver getBBox]
