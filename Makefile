@@ -12,6 +12,8 @@ all: ci
 include flow/flow.mk
 include flow/top.mk
 include tests/scan/scan.mk
+include flow/scripts/flat.mk
+include flow/scripts/targets.mk
 
 # Reference model against exact modular arithmetic
 model-test:
@@ -54,7 +56,8 @@ ci: model-test xprop function placed-checks early
 # project's own checks follow. A miss of an own check that stands in signoff/pending under its
 # key (the target's name with underscores) is reported and the run goes on.
 SIGNOFF_JOBS ?= 4
-PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets
+PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets-utilization targets-channels \
+	targets-outline targets-vt targets-idle-power
 
 signoff: top-final
 	status=0; \

@@ -30,7 +30,10 @@ source /opt/signoff/sdc.tcl
 set core_mean [at_mean_arrival core_clk]
 set fab_mean [at_mean_arrival fab_clk]
 
-set core_inputs [get_ports -filter "direction == input" {op_* res_* scan_*}]
+# Chain 0 begins with the fab_clk flip-flops, so scan_in[0] is timed against fab_clk.
+set core_inputs [get_ports -filter "direction == input" {op_* res_* scan_en scan_mode scan_in[1]
+  scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]
+  scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set_input_delay {*}$core_mean -max 3000 $core_inputs
 set_input_delay {*}$core_mean -min 0 $core_inputs
 
@@ -38,7 +41,7 @@ set core_outputs [get_ports -filter "direction == output" {op_* res_* scan_*}]
 set_output_delay {*}$core_mean -max 3000 $core_outputs
 set_output_delay {*}$core_mean -min 0 $core_outputs
 
-set fab_inputs [get_ports -filter "direction == input" {ahb_* fab_rst_n}]
+set fab_inputs [concat [get_ports -filter "direction == input" {ahb_* fab_rst_n}] [get_ports {scan_in[0]}]]
 set_input_delay {*}$fab_mean -max 3000 $fab_inputs
 set_input_delay {*}$fab_mean -min 0 $fab_inputs
 
