@@ -16,9 +16,9 @@ DR-2         An 18-entry result buffer with issue on a     high     The top free
              free entry loses about 17 results when                 its root clock gate when the buffer
              res_ready is low for 100 cycles.                       has no room for what the freeze
                                                                     latency can still deliver.
-DR-3         18-entry buffers need 9,216 flip-flops, and   high     The freeze of DR-2 cuts the buffers   Cell count of the first synthesis of
-             the top came to 20,000 to 25,000 cells.                to the freeze latency; every buffer   each level, in the run table
-                                                                    and skid entry has its own gate.
+DR-3         18-entry buffers need 9,216 flip-flops, and   high     The freeze of DR-2 cuts the buffers   First synthesis of each level, runs
+             the top came to 20,000 to 25,000 cells.                to the freeze latency; every buffer   R1 and R2 (top 17,275 cells with
+                                                                    and skid entry has its own gate.      6,912 flip-flops)
 DR-4         Runs of 8 operations per set reach 0.4        medium   The specification states the          Bench run ``test=short_runs``
              operations per cycle, because a prefetched             minimum run for free set changes;
              set waits for the slot two runs back.                  throughput is judged on runs of 64.
@@ -33,17 +33,17 @@ DR-7         Prefetch on every operation keeps every bank  high     An AHB acces
              busy and an AHB table access waits for ever.           core cycles takes the bank's next     of the longest wait
                                                                     cycle; redundant prefetches are
                                                                     skipped.
-DR-8         Tile enable registers clocked at the tile     high     The enable registers are on the       Flat clock script and sign-off clocks
-             pin (370 ps) sit 200 ps from the other top             balanced register tree.               check at the top (open until the
-             registers, over the 100 ps skew limit.                                                       first routed top)
-DR-9         370 + 200 ps of insertion becomes 623 ps      high     Budgets of 345 ps to the tile pins    Flat insertion script at SS (open until
-             with the 5% derate and the port's driver.              and 195 ps inside the tile.           the first routed top)
-DR-10        Single feed points on a 50 um bump pitch      medium   Tile 0.5% and top 2.0%, with sources  Sign-off ir at both levels (open until
-             drop 1.6 to 2.2% in the top alone.                     on the M9 straps under each 16 um     the first routed top)
+DR-8         Tile enable registers clocked at the tile     high     The enable registers are on the       Flat clock script (``make
+             pin (370 ps) sit 200 ps from the other top             balanced register tree.               flat-clock``) and sign-off clocks
+             registers, over the 100 ps skew limit.                                                       check at the top, run R9
+DR-9         370 + 200 ps of insertion becomes 623 ps      high     Budgets of 345 ps to the tile pins    Flat insertion script at SS
+             with the 5% derate and the port's driver.              and 195 ps inside the tile.           (``make flat-clock``), run R9
+DR-10        Single feed points on a 50 um bump pitch      medium   Tile 0.5% and top 2.0%, with sources  Sign-off ir at both levels, runs R7
+             drop 1.6 to 2.2% in the top alone.                     on the M9 straps under each 16 um     (tile) and R9 (top)
                                                                     pad.
 R2-1         core_rst_n falls inside the setup window of   high     core_rst_n passes through a           Sign-off crossings on the final top
-             a core_clk edge while an AHB write is about            synchronizer on both edges before     netlist, open until the first routed
-             to reach a bank. Some flip-flops see the               any functional register; the fab      top; not visible in RTL simulation
+             a core_clk edge while an AHB write is about            synchronizer on both edges before     netlist, run R9; not visible in RTL
+             to reach a bank. Some flip-flops see the               any functional register; the fab      simulation
              reset and some do not, so the bank writes a            request flip-flop is cleared
              wrong entry that survives the reset.                   asynchronously and held data has no
                                                                     reset.

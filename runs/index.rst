@@ -14,3 +14,5 @@ repository that the run used.
    R4, top, placement, a1361f9, +2.8 (ideal clocks), 0, n/a, n/a, n/a, "533.2 x 200.0 um die", Top placement
    R5, tile, GDS and sign-off, 1d70e07, +38.0 (sign-off SS), 0, +6.9 (sign-off FF), 0, 0, "15,247 cells, 53.9%", Tile first pass to GDS
    R6, top, clock tree; global route stopped, 63988e4, -5.0 (placement parasitics), n/a, +5.0 (flow), "2,461", n/a, "27,401 cells", Top first pass from placement
+   R7, tile, GDS and sign-off, f4013d9, +88.6 (sign-off SS), 0, +6.2 (sign-off FF), 0, 0, "15,243 cells, 58.5%", Tile at 58% utilization
+   R8, top, global route (scratch sessions), c09b7c4, n/a, n/a, n/a, "9,537 to 1", n/a, n/a, Top global route over the tiles

@@ -8,10 +8,14 @@ FLOW_HOME    ?= /opt/orfs/flow
 STA          ?= sta
 OPENROAD     ?= openroad
 
-FLAT_TOP_NETLIST  ?= $(FLAT_ROOT)/build/top/results/asap7/vmu_top/base/6_final.v
-FLAT_TOP_SPEF     ?= $(FLAT_ROOT)/build/top/results/asap7/vmu_top/base/6_final.spef
-FLAT_TILE_NETLIST ?= $(FLAT_ROOT)/build/tile/results/asap7/vmu_tile/base/6_final.v
-FLAT_TILE_SPEF    ?= $(FLAT_ROOT)/build/tile/results/asap7/vmu_tile/base/6_final.spef
+# Final netlists and parasitics as sign-off exported and extracted them, one SPEF a corner
+# (CORNER is SS for the slow sessions and FF for the fast ones), so make signoff runs these
+# after sign-off.
+FLAT_SIGNOFF      ?= $(FLAT_ROOT)/build/signoff
+FLAT_TOP_NETLIST  ?= $(FLAT_SIGNOFF)/vmu_top/layout/final.v
+FLAT_TOP_SPEF     ?= $(FLAT_SIGNOFF)/vmu_top/parasitics/CORNER.spef
+FLAT_TILE_NETLIST ?= $(FLAT_SIGNOFF)/vmu_tile/layout/final.v
+FLAT_TILE_SPEF    ?= $(FLAT_SIGNOFF)/vmu_tile/parasitics/CORNER.spef
 
 # Limits
 FLAT_SLACK_MIN      ?= 0
@@ -82,9 +86,12 @@ $(FLAT_LIB_DIR)/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
 	mv $@.tmp $@
 
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) FLAT_OUT=$(FLAT_DIR) FLAT_SEQ_LIB_DIR=$(FLAT_LIB_DIR) \
-	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
-	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$${top_spef} \
+	FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) FLAT_TILE_SPEF=$${tile_spef} \
 	FLAT_ESTIMATED=$(FLAT_ESTIMATED) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX)
+flat_spefs = rc=$$([ $(1) = slow ] && echo SS || echo FF); \
+	top_spef=$$(echo $(FLAT_TOP_SPEF) | sed "s/CORNER/$$rc/"); \
+	tile_spef=$$(echo $(FLAT_TILE_SPEF) | sed "s/CORNER/$$rc/")
 FLAT_STA = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 FLAT_INPUTS := $(FLAT_SEQ_LIBS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT_TOP_SPEF))
@@ -101,6 +108,7 @@ flat-timing: $(FLAT_INPUTS)
 	for session in $(FLAT_SESSIONS); do \
 		mode=$${session%:*}; corner=$${session#*:}; \
 		log=$(FLAT_DIR)/timing_$${mode}_$${corner}.log; \
+		$(call flat_spefs,$$corner); \
 		echo "flat-timing: $$mode at $$corner, log in $$log"; \
 		$(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=$(FLAT_ROOT)/constraints/vmu_top_$$mode.sdc \
 			FLAT_SLACK_MIN=$(FLAT_SLACK_MIN) $(FLAT_STA) $(FLAT_SCRIPTS)/flat_timing.tcl > $$log 2>&1; \
@@ -118,6 +126,7 @@ flat-timing: $(FLAT_INPUTS)
 flat-clock: $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR); \
 	log=$(FLAT_DIR)/clock_func_slow.log; \
+	$(call flat_spefs,slow); \
 	echo "flat-clock: func at slow, log in $$log"; \
 	$(FLAT_ENV) FLAT_MODE=func FLAT_CORNER=slow FLAT_SDC=$(FLAT_ROOT)/constraints/vmu_top_func.sdc \
 		FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) \
