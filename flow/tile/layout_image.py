@@ -11,7 +11,8 @@ if not gds or not image:
 width = int(globals().get("width") or 720)
 
 # GDS layer, colour; upper metals last so that they are drawn on top
-METALS = [(19, 0x9090a0), (20, 0x3070ff), (30, 0x20b040), (40, 0xe0a000), (50, 0xe04040), (60, 0x9040d0)]
+METALS = [(19, 0x9090a0), (20, 0x3070ff), (30, 0x20b040), (40, 0xe0a000), (50, 0xe04040), (60, 0x9040d0),
+          (70, 0x30c0c0)]
 
 view = pya.LayoutView()
 index = view.load_layout(gds, True)
