@@ -682,10 +682,16 @@ Clocks
 ------
 
 core_clk enters on the west edge at the spine's centre line. The top's tree is a buffered trunk to the
-spine centre and an H-tree to the eight columns, and each column tap drives its two tile clock pins,
-its bank and its spine slice. The top's registers and SRAMs are balanced to the tiles' flip-flops,
-not to the tile pins, so the top tree takes each tile pin as a sink with the tile's own insertion
-delay. The tile enable registers are on that balanced tree.
+spine centre and an H-tree (halves, quarters, column pairs) to the eight column taps, and each tap
+drives its two tile clock pins. Each column's registers, latches and clock gates hang on a root of
+their own that branches off the quarter buffer, two levels above the taps, because the register tree
+below it is deeper than the tile's own tree. The registers and banks are balanced to the later of
+the latest register leaf and the tiles' flip-flops, and the tile pins of a column get a delay stage
+only when they are early by more than half of one. Each bank's clock pin goes on the nearest balanced
+register leaf with no clock gate above it. The tile enable registers are on the balanced tree.
+
+With the routed tile (147 ps of insertion in its slow view) the tile pins come at about 350 ps, the
+tiles' flip-flops at about 500 ps and the registers at 487 to 525 ps, before derate.
 
 The insertion limit of 595 ps is checked with the sign-off constraints, so it includes the 5% late
 derate and the port's driving cell (about 25 ps): 1.05 x (top + tile) + 25 <= 595 ps, or 543 ps of
@@ -701,8 +707,8 @@ Top, port to top registers and SRAMs                            540 ps      30 p
 Whole unit, port to every register, derated (limit)             595 ps      100 ps
 =============================================================== =========== ==========
 
-The tile's clk_en register is clocked about 200 ps after the tile pin, and the root gate sits at the
-pin, so the enable path has about 740 ps less its overhead. fab_clk has its own small tree at the west
+The tile's clk_en register is clocked about 150 ps after the tile pin, and the root gate sits at the
+pin, so the enable path has about 790 ps less its overhead. fab_clk has its own small tree at the west
 end. In the shift mode both clocks run at 10 ns.
 
 The tile's port budgets count from the mean clock arrival at its flip-flops. Inputs may arrive 400 ps

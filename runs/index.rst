@@ -16,3 +16,4 @@ repository that the run used.
    R6, top, clock tree; global route stopped, 63988e4, -5.0 (placement parasitics), n/a, +5.0 (flow), "2,461", n/a, "27,401 cells", Top first pass from placement
    R7, tile, GDS and sign-off, f4013d9, +88.6 (sign-off SS), 0, +6.2 (sign-off FF), 0, 0, "15,243 cells, 58.5%", Tile at 58% utilization
    R8, top, global route (scratch sessions), c09b7c4, n/a, n/a, n/a, "9,537 to 1", n/a, n/a, Top global route over the tiles
+   R9, top, detailed route stopped in its second pass, 205031a, "+3.3 (global route, top alone); -15.6 (flat, tree, estimated)", n/a, "+5.0 (flow); +4.4 (flat, tree, estimated)", 0, "7,255 after the first pass", "29,323 cells", Top route on the routed tile
