@@ -78,7 +78,8 @@ Scan shift, 16 chains               2,081 flip-flops each (2,082 in chains 3 and
 Flat setup, func, SS                -15.6 ps, op_valid and res_ready to the clock-gate enables
                                     of lanes 0, 1, 14 and 15 (the route stage's own repair
                                     reached +3.3 ps at global route, top alone)
-Flat hold, func, FF                 +4.4 ps (inside a tile +6.2 ps, tile to top +4.6 ps)
+Flat hold, FF, func and shift       +4.4 ps in both (inside a tile +6.2 ps, tile to top +4.6 ps)
+Flat setup, shift, SS               +498.2 ps
 Flat insertion and skew, SS         559.4 ps and 74.2 ps
 Channels, outline                   4.992 to 5.040 um; 515.928 x 193.48 um, 2.6666
 SLVT share, synthesis to route      0% to 0.7%
@@ -104,5 +105,5 @@ Not run
 -------
 
 Detailed routing did not end, so there is no routed top, no GDS, no top sign-off and no extracted
-figure for the top. The flat checks ran on the tree database only; their shift sessions and the
-idle-power check are in the table only where they ended before the landing.
+figure for the top. The flat checks, the scan shift and the idle-power check ran on the tree
+database only.

@@ -26,7 +26,7 @@ whose bench runs at the top, and from the coverage run on commit 967ea97.
 | Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off, routed) | R7 |
 | Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off, routed) | R7 |
 | Setup at SS, func (top) | no negative slack at 943 ps | +3.3 ps at global route, top alone (flow); -15.6 ps flat on the tree database with estimated parasitics; not routed | R9 |
-| Hold at FF, func (top) | no negative slack | +4.4 ps flat on the tree database, estimated; not routed | R9 |
+| Hold at FF, func and shift (top) | no negative slack | +4.4 ps flat on the tree database, estimated; not routed | R9 |
 | Throughput | at least 0.98 operations per cycle | 1.0 (workload, runs of 64 with prefetch) | R7 |
 | Lanes | 12 to 16 | 16 | R1 |
 | Cells, tile | about 27,000 | 15,395 synthesized, 15,243 routed | R7 |
