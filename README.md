@@ -78,7 +78,8 @@ Open:
 - Flat func setup on the tree database is -15.6 ps on op_valid and res_ready to the slices'
   clock-gate enables at both ends of the die (`signoff/pending`, key flat_timing).
 - The leakage recovery ECO (RVT at least 35%) and the hand-off views of the top are not started.
-- CI builds the tile to its views (about 40 minutes), because the top's synthesis reads them.
+- CI builds the tile to its views, because the top's synthesis reads them, so it takes 37 minutes
+  instead of about 20.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
 
@@ -90,7 +91,7 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command, run by `.ci/run` (about 20 minutes): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis, and `signoff run --early` on both levels |
+| `make -j3 ci` | The test command, run by `.ci/run` (37 minutes from a clean clone with an empty HOME on this machine): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis (which needs the tile's views, so the tile is routed too), and `signoff run --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, then the project's checks below. A miss of a check that stands in `signoff/pending` under its key lets the run go on |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing and GDS, on the tile's views |
