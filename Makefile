@@ -57,20 +57,40 @@ ci: model-test xprop function placed-checks early
 
 # Full sign-off
 # Every level is built to GDS, each is signed off in both modes at every corner, and the
-# project's own checks follow. The tile's leakage recovery reads the tile's sign-off extraction,
-# so it is built after that run and signed off on its own. A miss of an own check that stands in
-# signoff/pending under its key (the target's name with underscores) is reported and the run
-# goes on.
-SIGNOFF_JOBS ?= 4
+# project's own checks follow. The tile's sign-off and its leakage recovery run while the top is
+# built, and each part leaves its status in build/signoff/status. The tile's leakage recovery
+# reads the tile's sign-off extraction, so it is built after that run and signed off on its own.
+# A miss of an own check that stands in signoff/pending under its key (the target's name with
+# underscores) is reported and the run goes on.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 4
+SIGNOFF_STATUS = build/signoff/status
 PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets-utilization targets-channels \
 	targets-outline targets-vt targets-idle-power tile-eco-vt
 
-signoff: top-final
+.PHONY: signoff-tile signoff-top
+
+signoff-tile: tile-final
+	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_tile.toml --out build/signoff/vmu_tile || status=1; \
+	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile.toml --out build/signoff/vmu_tile || status=1; \
 	$(MAKE) --no-print-directory tile-eco || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_tile_eco.toml --out build/signoff/vmu_tile_eco || status=1; \
+	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile_eco.toml --out build/signoff/vmu_tile_eco || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/tile
+
+signoff-top: top-final
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml --out build/signoff/vmu_top || status=1; \
+	echo $$status > $(SIGNOFF_STATUS)/top
+
+signoff:
+	rm -rf $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile signoff-top
+	status=0; \
+	for part in tile top; do \
+		test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || status=1; \
+	done; \
 	for check in $(PROJECT_CHECKS); do \
 		key=$$(echo $$check | tr - _); \
 		if ! $(MAKE) --no-print-directory $$check; then \
