@@ -57,18 +57,32 @@ ci: model-test xprop function placed-checks early
 
 # Full sign-off
 # Every level is built to GDS, each is signed off in both modes at every corner, and the
-# project's own checks follow. The tile's sign-off and its leakage recovery run while the top is
-# built, and each part leaves its status in build/signoff/status. The tile's leakage recovery
-# reads the tile's sign-off extraction, so it is built after that run and signed off on its own.
-# A miss of an own check that stands in signoff/pending under its key (the target's name with
-# underscores) is reported and the run goes on.
+# project's own checks follow. Three parts run side by side and each leaves its status in
+# build/signoff/status: the tile's sign-off and leakage recovery while the top is built, then the
+# top's sign-off and the project's checks. The tile's leakage recovery reads the tile's sign-off
+# extraction, so it is built after that run and signed off on its own. A miss of a project check
+# that stands in signoff/pending under its key (the target's name with underscores) is reported
+# and the run goes on.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_STATUS = build/signoff/status
 PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets-utilization targets-channels \
-	targets-outline targets-vt targets-idle-power tile-eco-vt
+	targets-outline targets-vt targets-idle-power
 
-.PHONY: signoff-tile signoff-top
+define project_checks
+for check in $(1); do \
+	key=$$(echo $$check | tr - _); \
+	if ! $(MAKE) --no-print-directory $$check; then \
+		if grep -Eq "^$$key[[:space:]]" signoff/pending; then \
+			echo "$$check: missed, listed in signoff/pending"; \
+		else \
+			status=1; \
+		fi; \
+	fi; \
+done
+endef
+
+.PHONY: signoff-tile signoff-top signoff-checks
 
 signoff-tile: tile-final
 	mkdir -p $(SIGNOFF_STATUS)
@@ -76,6 +90,7 @@ signoff-tile: tile-final
 	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile.toml --out build/signoff/vmu_tile || status=1; \
 	$(MAKE) --no-print-directory tile-eco || status=1; \
 	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile_eco.toml --out build/signoff/vmu_tile_eco || status=1; \
+	$(call project_checks,tile-eco-vt); \
 	echo $$status > $(SIGNOFF_STATUS)/tile
 
 signoff-top: top-final
@@ -84,22 +99,19 @@ signoff-top: top-final
 	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml --out build/signoff/vmu_top || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/top
 
+signoff-checks: top-final
+	mkdir -p $(SIGNOFF_STATUS)
+	status=0; \
+	$(call project_checks,$(PROJECT_CHECKS)); \
+	echo $$status > $(SIGNOFF_STATUS)/checks
+
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-tile signoff-top
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-tile signoff-top signoff-checks
 	status=0; \
-	for part in tile top; do \
+	for part in tile top checks; do \
+		echo "signoff part $$part: $$(cat $(SIGNOFF_STATUS)/$$part)"; \
 		test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || status=1; \
-	done; \
-	for check in $(PROJECT_CHECKS); do \
-		key=$$(echo $$check | tr - _); \
-		if ! $(MAKE) --no-print-directory $$check; then \
-			if grep -Eq "^$$key[[:space:]]" signoff/pending; then \
-				echo "$$check: missed, listed in signoff/pending"; \
-			else \
-				status=1; \
-			fi; \
-		fi; \
 	done; \
 	exit $$status
 

@@ -125,7 +125,7 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS_CLOSED)) \
 		RUN_SCRIPT=$(TOP_FLOW)/closure_eco.tcl RUN_LOG_NAME_STEM=5_4_closure_eco \
 		ECO_START_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
-		ECO_DB=$(TOP_CLOSED)/6_1_fill.odb ECO_HOLD_MARGIN=3 \
+		ECO_DB=$(TOP_CLOSED)/6_1_fill.odb \
 		ECO_DRC_REPORT=$(TOP_BUILD)/reports/asap7/vmu_top/closed/5_4_eco_drc.rpt run
 	$(TOP_ORFS_CLOSED) do-6_report
 	$(TOP_ORFS_CLOSED) do-gds

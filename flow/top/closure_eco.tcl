@@ -95,12 +95,15 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 991 "$added port buffers"
 
 # Slew, capacitance and hold at sign-off's reading
-# Hold repair may take the HB delay cells, as after the tree.
+# Hold repair may take the HB delay cells, as after the tree. The global route already repaired
+# hold with 5 ps of margin against a fresh read of these constraints, so only what is still
+# negative is taken here: any new cell sends the detailed router over the whole die again, two
+# passes of about 45 minutes at 12 threads.
 repair_design
 
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 10
+repair_timing -hold -hold_margin 0 -max_buffer_percent 10
 set_dont_use $hold_cells
 
 report_worst_slack -max
