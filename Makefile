@@ -57,12 +57,12 @@ ci: model-test xprop function placed-checks early
 
 # Full sign-off
 # Every level is built to GDS, each is signed off in both modes at every corner, and the
-# project's own checks follow. Three parts run side by side and each leaves its status in
+# project's own checks follow. The parts run side by side and each leaves its status in
 # build/signoff/status: the tile's sign-off and leakage recovery while the top is built, then the
-# top's sign-off and the project's checks. The tile's leakage recovery reads the tile's sign-off
-# extraction, so it is built after that run and signed off on its own. A miss of a project check
-# that stands in signoff/pending under its key (the target's name with underscores) is reported
-# and the run goes on.
+# top's sign-off and the project's checks, and last the top's leakage recovery. Each recovery
+# reads its level's sign-off extraction, so it is built after that run and signed off on its own.
+# A miss of a project check that stands in signoff/pending under its key (the target's name with
+# underscores) is reported and the run goes on.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_STATUS = build/signoff/status
@@ -82,7 +82,7 @@ for check in $(1); do \
 done
 endef
 
-.PHONY: signoff-tile signoff-top signoff-checks
+.PHONY: signoff-tile signoff-top signoff-checks signoff-top-eco
 
 signoff-tile: tile-final
 	mkdir -p $(SIGNOFF_STATUS)
@@ -105,38 +105,51 @@ signoff-checks: top-final
 	$(call project_checks,$(PROJECT_CHECKS)); \
 	echo $$status > $(SIGNOFF_STATUS)/checks
 
+signoff-top-eco: signoff-tile signoff-top
+	status=0; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top_eco.toml --out build/signoff/vmu_top_eco || status=1; \
+	$(call project_checks,top-eco-vt top-eco-idle-power); \
+	echo $$status > $(SIGNOFF_STATUS)/top_eco
+
 signoff:
 	rm -rf $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-tile signoff-top signoff-checks
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-tile signoff-top signoff-checks signoff-top-eco
 	status=0; \
-	for part in tile top checks; do \
+	for part in tile top checks top_eco; do \
 		echo "signoff part $$part: $$(cat $(SIGNOFF_STATUS)/$$part)"; \
 		test "$$(cat $(SIGNOFF_STATUS)/$$part)" = 0 || status=1; \
 	done; \
 	exit $$status
 
-# Hand-off views of both levels: layout, abstract, timing views a corner, netlist, parasitics
-# from the flow's extraction, and the constraints of both modes
+# Hand-off views of both levels, as closed and after leakage recovery: layout, abstract, timing
+# views a corner, netlist, parasitics from the flow's extraction, and the constraints of both
+# modes. The recovered levels keep their port cones, so the closed levels' abstracts and timing
+# views serve them too.
 HANDOFF = build/handoff
 TILE_FINAL = build/tile/results/asap7/vmu_tile/base
 TOP_FINAL = build/top/results/asap7/vmu_top/closed
+TILE_ECO_FINAL = build/tile_eco/results/asap7/vmu_tile/eco
+TOP_ECO_FINAL = build/top_eco/results/asap7/vmu_top/eco
 
-handoff: tile-views top-views
+# Arguments: level, results folder, hand-off folder
+define handoff_level
+mkdir -p $(3)
+cp $(2)/6_final.gds $(3)/$(1).gds
+cp $(2)/6_final.v $(3)/$(1).v
+cp $(2)/6_final.spef $(3)/$(1).spef
+cp build/$(subst vmu_,,$(1))/views/$(1).lef build/$(subst vmu_,,$(1))/views/$(1)_slow.lib \
+	build/$(subst vmu_,,$(1))/views/$(1)_typical.lib build/$(subst vmu_,,$(1))/views/$(1)_fast.lib $(3)/
+cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(3)/
+endef
+
+handoff: tile-views top-views tile-eco top-eco
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/vmu_tile $(HANDOFF)/vmu_top
-	cp $(TILE_FINAL)/6_final.gds $(HANDOFF)/vmu_tile/vmu_tile.gds
-	cp $(TILE_FINAL)/6_final.v $(HANDOFF)/vmu_tile/vmu_tile.v
-	cp $(TILE_FINAL)/6_final.spef $(HANDOFF)/vmu_tile/vmu_tile.spef
-	cp build/tile/views/vmu_tile.lef build/tile/views/vmu_tile_slow.lib build/tile/views/vmu_tile_typical.lib \
-		build/tile/views/vmu_tile_fast.lib $(HANDOFF)/vmu_tile/
-	cp constraints/vmu_tile_func.sdc constraints/vmu_tile_shift.sdc $(HANDOFF)/vmu_tile/
-	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/vmu_top/vmu_top.gds
-	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/vmu_top/vmu_top.v
-	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/vmu_top/vmu_top.spef
-	cp build/top/views/vmu_top.lef build/top/views/vmu_top_slow.lib build/top/views/vmu_top_typical.lib \
-		build/top/views/vmu_top_fast.lib $(HANDOFF)/vmu_top/
-	cp constraints/vmu_top_func.sdc constraints/vmu_top_shift.sdc $(HANDOFF)/vmu_top/
-	ls -l $(HANDOFF)/vmu_tile $(HANDOFF)/vmu_top
+	$(call handoff_level,vmu_tile,$(TILE_FINAL),$(HANDOFF)/closed/vmu_tile)
+	$(call handoff_level,vmu_top,$(TOP_FINAL),$(HANDOFF)/closed/vmu_top)
+	$(call handoff_level,vmu_tile,$(TILE_ECO_FINAL),$(HANDOFF)/recovered/vmu_tile)
+	$(call handoff_level,vmu_top,$(TOP_ECO_FINAL),$(HANDOFF)/recovered/vmu_top)
+	ls -lR $(HANDOFF)
 
 clean:
 	rm -rf build/*

@@ -1,4 +1,4 @@
-# Leakage recovery of the closed vmu_tile, as an ECO on its routed database
+# Leakage recovery of the closed vmu_tile and vmu_top, each an ECO on its routed database
 
 ECO_BUILD    := $(VMU_ROOT)/build/tile_eco
 ECO_RESULTS  := $(ECO_BUILD)/results/asap7/vmu_tile/eco
@@ -35,7 +35,7 @@ $(ECO_STAMP): | $(TILE_FINAL_STAMP)
 	mkdir -p $(ECO_RESULTS)
 	$(ECO_ORFS) RUN_SCRIPT=$(VMU_ROOT)/eco/leakage_recovery.tcl RUN_LOG_NAME_STEM=eco_leakage_recovery \
 		ECO_START_DB=$(ECO_START_ODB) ECO_SPEF_SS=$(ECO_SPEF_SS) ECO_SPEF_FF=$(ECO_SPEF_FF) \
-		ECO_DB=$(ECO_RESULTS)/6_1_fill.odb run
+		ECO_SDC=$(VMU_ROOT)/constraints/vmu_tile_func.sdc ECO_DB=$(ECO_RESULTS)/6_1_fill.odb run
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) 'DONT_USE_CELLS=$(TILE_DONT_USE)' do-6_report
@@ -47,25 +47,31 @@ $(ECO_STAMP): | $(TILE_FINAL_STAMP)
 
 # Vt shares
 # RVT at least 35% of the cells, SLVT at most 25%. check_targets.py judges SLVT and prints every
-# share, and the RVT floor is read from its line. ECO_VT_ODB can name another database.
+# share, and the RVT floor is read from its line. ECO_VT_ODB and TOP_ECO_VT_ODB can name other
+# databases.
 ECO_VT_ODB   ?= $(ECO_ODB)
 ECO_RVT_MIN  := 35
 ECO_TARGETS  := $(ECO_BUILD)/targets
 
+# Arguments: level, database, report folder, report name
+define rvt_floor
+mkdir -p $(3)
+python3 $(VMU_ROOT)/flow/scripts/check_targets.py vt --level $(1) $(2) > $(3)/$(4).log 2>&1; \
+status=$$?; \
+rvt=$$(awk '$$3 == "cells" && $$6 == "RVT" { sub("%", "", $$7); print $$7 }' $(3)/$(4).log); \
+if [ -z "$$rvt" ]; then \
+	echo "error: no RVT share for $(2)" >> $(3)/$(4).log; status=1; \
+elif awk -v share=$$rvt -v floor=$(ECO_RVT_MIN) 'BEGIN { exit !(share < floor) }'; then \
+	echo "RVT is $$rvt% of the cells, under $(ECO_RVT_MIN)%" >> $(3)/$(4).log; status=1; \
+else \
+	echo "RVT is $$rvt% of the cells, at least $(ECO_RVT_MIN)%" >> $(3)/$(4).log; \
+fi; \
+echo "TARGET $(4) $$([ $$status = 0 ] && echo PASS || echo FAIL)" >> $(3)/$(4).log; \
+cat $(3)/$(4).log; exit $$status
+endef
+
 tile-eco-vt:
-	mkdir -p $(ECO_TARGETS)
-	python3 $(VMU_ROOT)/flow/scripts/check_targets.py vt --level tile $(ECO_VT_ODB) > $(ECO_TARGETS)/vt.log 2>&1; \
-	status=$$?; \
-	rvt=$$(awk '$$3 == "cells" && $$6 == "RVT" { sub("%", "", $$7); print $$7 }' $(ECO_TARGETS)/vt.log); \
-	if [ -z "$$rvt" ]; then \
-		echo "error: no RVT share for $(ECO_VT_ODB)" >> $(ECO_TARGETS)/vt.log; status=1; \
-	elif awk -v share=$$rvt -v floor=$(ECO_RVT_MIN) 'BEGIN { exit !(share < floor) }'; then \
-		echo "RVT is $$rvt% of the cells, under $(ECO_RVT_MIN)%" >> $(ECO_TARGETS)/vt.log; status=1; \
-	else \
-		echo "RVT is $$rvt% of the cells, at least $(ECO_RVT_MIN)%" >> $(ECO_TARGETS)/vt.log; \
-	fi; \
-	echo "TARGET eco_vt $$([ $$status = 0 ] && echo PASS || echo FAIL)" >> $(ECO_TARGETS)/vt.log; \
-	cat $(ECO_TARGETS)/vt.log; exit $$status
+	$(call rvt_floor,tile,$(ECO_VT_ODB),$(ECO_TARGETS),eco_vt)
 
 # Idle power of the new tile, measured in the routed top as for the closed one. The closed
 # tile's Liberty view still serves the top, because no port cone was swapped.
@@ -80,3 +86,55 @@ tile-eco-idle-power:
 
 tile-eco-signoff: tile-eco
 	cd $(VMU_ROOT) && signoff run -j 2 signoff/vmu_tile_eco.toml --out build/signoff/vmu_tile_eco
+
+# Top
+# The same swaps on the closed top, with the recovered tile's layout in the GDS. The top's
+# timing reads the tile through its views, which the tile's recovery leaves valid.
+TOP_ECO_BUILD    := $(VMU_ROOT)/build/top_eco
+TOP_ECO_RESULTS  := $(TOP_ECO_BUILD)/results/asap7/vmu_top/eco
+TOP_ECO_STAMPS   := $(TOP_ECO_BUILD)/stamps
+TOP_ECO_ODB      := $(TOP_ECO_RESULTS)/6_final.odb
+TOP_ECO_PARASITICS := $(VMU_ROOT)/build/signoff/vmu_top/parasitics
+TOP_ECO_SPEF_SS  := $(TOP_ECO_PARASITICS)/SS.spef
+TOP_ECO_SPEF_FF  := $(TOP_ECO_PARASITICS)/FF.spef
+TOP_ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD) ,WORK_HOME=$(TOP_ECO_BUILD) ,$(TOP_ORFS_BACKEND)) FLOW_VARIANT=eco \
+	TILE_GDS=$(ECO_RESULTS)/6_final.gds
+
+TOP_ECO_HASH := $(call content_hash,$(VMU_ROOT)/eco/leakage_recovery.tcl $(VMU_ROOT)/constraints/vmu_top_func.sdc \
+	$(wildcard $(TOP_ECO_SPEF_SS) $(TOP_ECO_SPEF_FF)),$(TOP_FINAL_HASH) $(ECO_HASH))
+TOP_ECO_STAMP    := $(TOP_ECO_STAMPS)/eco-$(TOP_ECO_HASH)
+
+.PHONY: top-eco top-eco-vt top-eco-idle-power
+
+top-eco: $(TOP_ECO_STAMP)
+
+$(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP) $(ECO_STAMP)
+	rm -f $(TOP_ECO_STAMPS)/eco-*
+	test -f $(TOP_ECO_SPEF_SS) && test -f $(TOP_ECO_SPEF_FF) || \
+		{ echo "top-eco: no extracted parasitics in $(TOP_ECO_PARASITICS), run sign-off on vmu_top first"; exit 1; }
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_ECO_ORFS) RUN_SCRIPT=$(VMU_ROOT)/eco/leakage_recovery.tcl RUN_LOG_NAME_STEM=eco_leakage_recovery \
+		ECO_START_DB=$(TOP_CLOSED)/6_final.odb ECO_SPEF_SS=$(TOP_ECO_SPEF_SS) ECO_SPEF_FF=$(TOP_ECO_SPEF_FF) \
+		ECO_SDC=$(VMU_ROOT)/constraints/vmu_top_func.sdc ECO_DB=$(TOP_ECO_RESULTS)/6_1_fill.odb run
+	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_CLOSED)/6_final.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_ORFS) do-6_report
+	$(TOP_ECO_ORFS) do-gds
+	TOP_DB=$(TOP_ECO_ODB) openroad -no_init -no_splash -threads 4 -log $(TOP_ECO_BUILD)/cell_mix_eco.log \
+		-exit $(VMU_ROOT)/flow/top/cell_mix.tcl
+	mkdir -p $(TOP_ECO_STAMPS)
+	touch $@
+
+TOP_ECO_VT_ODB ?= $(TOP_ECO_ODB)
+
+top-eco-vt:
+	$(call rvt_floor,top,$(TOP_ECO_VT_ODB),$(TOP_ECO_BUILD)/targets,top_eco_vt)
+
+# Idle power of the recovered unit: the recovered tile in the recovered top
+top-eco-idle-power:
+	mkdir -p $(TOP_ECO_BUILD)/targets
+	python3 $(VMU_ROOT)/flow/scripts/check_idle_power.py \
+		--tile-odb=$(ECO_ODB) --tile-spef=$(ECO_RESULTS)/6_final.spef \
+		--top-odb=$(TOP_ECO_ODB) --top-spef=$(TOP_ECO_RESULTS)/6_final.spef \
+		--tile-lib=$(VMU_ROOT)/build/tile/views/vmu_tile_typical.lib --out=$(TOP_ECO_BUILD)/targets/power \
+		> $(TOP_ECO_BUILD)/targets/idle_power.log 2>&1; status=$$?; cat $(TOP_ECO_BUILD)/targets/idle_power.log; exit $$status

@@ -1,8 +1,8 @@
-# Leakage recovery of the closed vmu_tile: LVT and SLVT cells to their RVT twins, by setup slack
+# Leakage recovery of a closed level: LVT and SLVT cells to their RVT twins, by setup slack
 
 # Limits
 # This session reads sign-off's own extraction, constraints and 5% derates, and on the closed
-# tile it gives sign-off's slacks to 0.01 ps. The 15 ps setup floor (1.6% of the period) and
+# tile it gave sign-off's slacks to 0.01 ps. The 15 ps setup floor (1.6% of the period) and
 # the 5 ps hold floor are kept for what it still cannot see, such as a later re-extraction.
 set setup_floor [expr {[info exists ::env(ECO_SETUP_FLOOR_PS)] ? $::env(ECO_SETUP_FLOOR_PS) : 15.0}]
 set hold_floor [expr {[info exists ::env(ECO_HOLD_FLOOR_PS)] ? $::env(ECO_HOLD_FLOOR_PS) : 5.0}]
@@ -12,8 +12,8 @@ set batch_limit [expr {[info exists ::env(ECO_BATCH)] ? $::env(ECO_BATCH) : 512}
 
 # Both corners and the closed database
 define_corners SS FF
-foreach lib $::env(WC_NLDM_LIB_FILES) { read_liberty -corner SS $lib }
-foreach lib $::env(BC_NLDM_LIB_FILES) { read_liberty -corner FF $lib }
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty -corner SS $lib }
+foreach lib $::env(FAST_LIB_FILES) { read_liberty -corner FF $lib }
 read_db $::env(ECO_START_DB)
 read_spef -corner SS $::env(ECO_SPEF_SS)
 read_spef -corner FF $::env(ECO_SPEF_FF)
@@ -21,7 +21,7 @@ report_parasitic_annotation -report_unannotated
 
 # Functional constraints of sign-off, on the built tree
 set ::clock_tree_built 1
-read_sdc $::env(VMU_CONSTRAINTS)/vmu_tile_func.sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -34,12 +34,13 @@ proc flavour {master} {
   return ""
 }
 
-# Cells as vt_share.tcl counts them: taps, fillers and decaps are not cells of the design
+# Cells as vt_share.tcl and cell_mix.tcl count them: macros, taps, fillers and decaps are not
+# cells of the design
 proc vt_counts {} {
   set counts [dict create LVT 0 RVT 0 SLVT 0]
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
       continue
     }
     set tag [flavour $master]
@@ -93,17 +94,29 @@ if {![within_limits $setup_floor]} {
 
 # Kept cells
 # The clock tree and clock gates keep their flavour, so that insertion delay and skew stay as
-# built. So do the cells between the ports and the first or last registers: the top's budgets
-# and the tile's timing views then hold for the new tile as well. scan_en and scan_mode are
-# constant in the functional mode and have 10 ns in shift, so their trees are free. Cells are
-# named here as in the database, where brackets are escaped, and not as the timer prints them.
+# built. So do the cells between the ports and the first or last registers: the port budgets,
+# and for the tile its timing views, then hold as before. scan_en and scan_mode are constant in
+# the functional mode and have 10 ns in shift, so their trees are free. Cells are named here as
+# in the database, where brackets are escaped, and not as the timer prints them.
 set kept {}
 foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin] && [get_property $pin direction] eq "output"} {
     dict set kept [[sta::sta_to_db_inst [$pin instance]] getName] clock
   }
 }
-set data_inputs [get_ports {rst_n in_* mod_* clk_en scan_in}]
+set free_inputs {scan_en scan_mode}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend free_inputs [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $free_inputs} {
+    lappend data_inputs $port
+  }
+}
+puts "eco: [llength $data_inputs] data inputs"
 foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] \
                 [get_fanin -to [all_outputs] -flat -only_cells]] {
   set inst [sta::sta_to_db_inst $cell]
@@ -120,7 +133,7 @@ set twins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[regexp {^(TAPCELL|FILLER|DECAP)} $name] || [flavour $name] ni {LVT SLVT}} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] || [flavour $name] ni {LVT SLVT}} {
     continue
   }
   if {[dict exists $kept [$inst getName]]} {
@@ -176,7 +189,7 @@ proc swap {names side} {
 # Each round re-times the design, ranks the cells left by slack and swaps the top of the list. A
 # batch that breaks a limit is taken back and tried at half the size, and a cell that fails
 # alone keeps its flavour. Past the share target a batch must also leave the worst setup slack
-# within ECO_CHEAP_LOSS_PS of the closed tile's, and the first cell that fails alone ends the
+# within ECO_CHEAP_LOSS_PS of the closed level's, and the first cell that fails alone ends the
 # run, because those left have less slack still.
 set total [tcl::mathop::+ {*}[dict values [vt_counts]]]
 set rvt [dict get [vt_counts] RVT]

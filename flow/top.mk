@@ -171,6 +171,6 @@ $(TOP_HANDOFF_VIEWS_STAMP): | $(TOP_FINAL_STAMP)
 
 # Bump sources for the drop analysis, from the floorplan's M9 straps
 top-bumps: $(TOP_FLOORPLAN_STAMP)
-	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOML=$(TOP_ROOT)/signoff/vmu_top.toml \
+	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOML=$(TOP_ROOT)/signoff/vmu_top.common.toml \
 		openroad -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/bumps.log \
 		-exit $(TOP_FLOW)/bump_sources.tcl
