@@ -112,11 +112,11 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 | Command | What it does |
 |---|---|
 | `make -j3 ci` | The test command, run by `.ci/run` (13.9 minutes from a clean clone of commit 83e01fb with an empty HOME on this machine): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
-| `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, then the project's checks below. A miss of a check that stands in `signoff/pending` under its key lets the run go on |
+| `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built. A miss of a check that stands in `signoff/pending` under its key lets the run go on |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing, GDS and the closure ECO, on the tile's views |
-| `make tile-eco` | The tile's leakage recovery on its closed database, and its GDS |
-| `make handoff` | GDS, LEF, Liberty (one view a corner), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make tile-eco`, `make top-eco` | Each level's leakage recovery on its closed database, and its GDS; `tile-eco-vt` and `top-eco-vt` hold RVT to at least 35% |
+| `make handoff` | GDS, LEF, Liberty (one view a corner), netlist, SPEF and SDC of both levels, as closed and after leakage recovery, in `build/handoff` |
 | `make scan-shift` | Shift through all 16 chains of the final netlists (`scan-shift-selftest` shows it failing) |
 | `make flat-timing`, `make flat-clock` | Both levels timed together in sta; insertion and skew from the port to every register |
 | `make targets` | Tile utilization, channels, outline, SLVT share at every stage, idle power |
