@@ -261,6 +261,76 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaf slew
+# A leaf whose sinks lie far apart reads too much slew at its far pins: lockup latches beside the
+# tiles' scan_out pins and the banks' control registers read up to 93 ps at SS here and 84 ps
+# at TT in sign-off (run R15), against sign-off's 60 ps. Such a leaf gets a twin of its driver
+# on the same input net, which takes the sinks farther from the driver. The twin adds no stage,
+# so the sinks keep their balance, and a gated leaf stays behind its gate. One round took the
+# pins over 60 ps at SS from 74 to 2, so up to three rounds are run.
+proc slow_leaves { limit } {
+  global block
+  set found {}
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if { [get_property $pin slew_max] > $limit } {
+      set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+      if { $net != "NULL" && [lsearch -exact $found $net] < 0 } {
+        lappend found $net
+      }
+    }
+  }
+  return $found
+}
+
+set leaf_slew_limit 55.0
+set twin_count 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set split_leaves [slow_leaves $leaf_slew_limit]
+  utl::info FLW 982 "round $round: [llength $split_leaves] leaves over $leaf_slew_limit ps of clock-pin slew at SS"
+  if { [llength $split_leaves] == 0 } {
+    break
+  }
+  foreach net $split_leaves {
+    set driver [net_driver $net]
+    if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set box [$driver getBBox]
+    set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        set pin_box [$iterm getBBox]
+        set distance [expr { abs([$pin_box xCenter] - $driver_x) + abs([$pin_box yCenter] - $driver_y) }]
+        lappend sinks [list $iterm $distance [$pin_box xCenter] [$pin_box yCenter]]
+      }
+    }
+    if { [llength $sinks] < 2 } {
+      continue
+    }
+    set far [lrange [lsort -real -decreasing -index 1 $sinks] 0 [expr { [llength $sinks] / 2 - 1 }]]
+    set name "clk_leaf_twin_$twin_count"
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    set twin_net [odb::dbNet_create $block "${name}_net"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $far {
+      [lindex $sink 0] connect $twin_net
+      set sum_x [expr { $sum_x + [lindex $sink 2] }]
+      set sum_y [expr { $sum_y + [lindex $sink 3] }]
+    }
+    $twin setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+    $twin setPlacementStatus PLACED
+    incr twin_count
+  }
+}
+utl::info FLW 983 "$twin_count leaf twins"
+
 # Constraints with the tree built
 # Port delays count from the registers' mean arrival, so the SDC is read once they are balanced.
 set ::clock_tree_built 1
