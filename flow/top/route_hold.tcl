@@ -21,6 +21,14 @@ set_global_routing_layer_adjustment M7 0.0
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
 
+# Operand hold guard
+# The operand inputs' hold counts from the register nearest the registers' mean arrival, picked
+# when the SDC is read. With the extracted wires after the detailed route that pick and the
+# arrivals moved: inputs repaired here to +5 ps missed hold by up to 16.8 ps in sign-off, and the
+# closure ECO's 151 buffers then cost a second full detailed route (run R15). The repair below
+# therefore works to 20 ps more on those inputs. Sign-off's constraints are not changed.
+set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" {op_* res_*}]
+
 # Setup repair after routing must not chase shift paths at 943 ps, as after placement. The
 # post-route hook releases them again.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
