@@ -146,9 +146,19 @@ utl::info FLW 992 "$rerouted nets to route again"
 global_route -end_incremental
 
 # Every pass of the detailed router sweeps the whole die, about 45 minutes at 12 threads even
-# where nothing changed, so it runs only when a net lost its wires.
+# where nothing changed, so it runs only when a net lost its wires. Routed on top of the old
+# wires, R15's 306 nets were still at 779 violations after three passes, and the third pass
+# stopped with DRT-1231 on a skid register's D pin. So once any net must be routed, every
+# signal wire goes and the router works from the global route's guides, as in the base flow,
+# which converged in five passes.
 set_routing_layers -signal M2-M7 -clock M4-M7
 if { $rerouted > 0 } {
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { ![$net isSpecial] && $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
   detailed_route -output_drc $::env(ECO_DRC_REPORT) -droute_end_iter 64 -verbose 1
 }
 filler_placement $::env(FILL_CELLS)
