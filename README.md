@@ -7,47 +7,50 @@ lane takes its own modulus from a 1,024-entry table in four SRAMs, which softwar
 `vmu_tile`, one lane, placed 16 times, and `vmu_top`, which holds the tiles, the SRAMs and the
 shared control.
 
-![vmu_top after routing: tiles grey, SRAMs blue, cells green, clock buffers orange, clock trunk and taps red (run R11)](runs/top_layout.png)
+![vmu_top after routing: tiles grey, SRAMs blue, cells green, clock buffers orange, clock trunk and taps red (run R15, before the closure ECO)](runs/top_layout.png)
 
-**The design is not signed off.** The tile passes its sign-off (SIGNOFF PASS, run R7), and its
-leakage recovery passed every check but the recording of its figures (R12). The top is routed to
-GDS without a router violation (R11), but its first sign-off failed: hold at the operand inputs
-(-21.0 ps), cell names that the SPEF loses, buffers at the scan ports, clock slew at the table
-banks, and three DRC rule classes at the supply via stacks of the top's grid. The flow now fixes
-the names, buffers and bank clock where they arise, ends with a closure ECO for hold, and builds
-its supply stacks from fixed vias, but that flow has run only through the global route (R14). So
-the top has no passing sign-off, and `make signoff` has not run end to end from a clean checkout.
+**The design is not signed off.** The tile and its leakage recovery pass their sign-off
+(SIGNOFF PASS, run R15 from a clean checkout, equal to R7 and R12). The top is routed to GDS
+without a router violation (R15), and a sign-off of that base layout (R16) passes every check but
+four: hold at the operand inputs (-16.8 ps at FF), slew at six bank-wrapper pins, clock-pin slew
+at 32 pins (lockup latches and bank control registers, 84.5 ps at TT against 60), and DRC. The
+closure ECO that repairs the hold needed a second detailed route, which stopped with DRT-1231 in
+its third pass, so `make signoff` ran from a clean checkout through the tile's part and the top's
+base layout and then failed. The flow now repairs operand hold and splits slow clock leaves before
+routing (R17, through the global route only), and the ECO routes from the global route's guides.
 
 ## Targets and results
 
 Figures come from the runs in `runs/index.rst`: R1 on commit 344fa03, R7 (tile) on commit f4013d9,
-R11 (top, base variant before the closure ECO) with the settings of commit 4403311, R12 (tile
-leakage recovery) on commit 8503c92, and the scratch runs R13 and R14 (top through the global
-route) on commits c418c83 and 21d800e. Bench, coverage and mutant figures are from the sign-off runs
-of R7 and R11, whose benches run at the top.
+R11 (top) with the settings of commit 4403311, R12 (tile leakage recovery) on commit 8503c92, R15
+(`make signoff` from a clean clone of commit aaeaf9d), R16 (sign-off of R15's top before the closure
+ECO) and R17 (scratch run from R15's placement through the global route, commit 1b38f12). Bench,
+coverage and mutant figures are from the sign-off runs of R7, R11 and R16, whose benches run at the
+top.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off) | R7 |
-| Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off) | R7 |
-| Setup at SS, func (top) | no negative slack at 943 ps | +41.2 ps (sign-off, every mode and corner met); +27.9 ps flat with the tiles' netlists | R11 |
-| Hold, func and shift (top) | no negative slack | -21.0 ps at SS, -13.3 ps at FF on operand inputs (sign-off, 69 endpoints at FF); -6.1 ps flat at FF; the closure ECO repairs them | R11 |
+| Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off) | R7, R15 |
+| Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off) | R7, R15 |
+| Setup at SS, func (top) | no negative slack at 943 ps | +58.4 ps (sign-off of the base variant, every mode and corner met); +27.9 ps flat with the tiles' netlists (R11) | R16, R11 |
+| Hold, func and shift (top) | no negative slack | -16.8 ps at FF, -14.9 ps at SS on operand inputs (sign-off of the base variant, 293 endpoints at FF); the closure ECO repaired them to +0.12 ps at the flow's extraction but its route failed; -6.1 ps flat at FF (R11) | R16, R15 |
 | Throughput | at least 0.98 operations per cycle | 1.0 (workload, runs of 64 with prefetch) | R7, R11 |
 | Lanes | 12 to 16 | 16 | R1 |
 | Cells, tile | about 27,000 | 15,395 synthesized, 15,243 routed | R7 |
-| Cells, top's own | about 16,000 | 17,772 synthesized, 27,756 routed | R11 |
+| Cells, top's own | about 16,000 | 17,772 synthesized, 26,611 routed | R15 |
 | Tile clock insertion and skew | 195 ps and 40 ps (plan) | 168.0 ps and 22.5 ps at SS (sign-off) | R7 |
 | Unit insertion and skew, derated | 595 ps and 100 ps | 569.1 ps and 86.8 ps (flat, routed top) | R11 |
-| Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top not measured (sign-off's power run stopped on the SPEF names) | R7, R11 |
-| SLVT share | at most 25% at each level | tile 0% at every stage; top at most 0.8% | R7, R11 |
+| Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top 1.78% on VDD and 1.31% on VSS (base variant) | R15, R16 |
+| SLVT share | at most 25% at each level | tile 0% at every stage; top at most 1.1% | R15 |
 | Tile utilization | 58% | 58.50% (cells and taps over the core, `make targets`) | R7 |
 | Channels | at most 10 um | 4.992 to 5.040 um | R11 |
 | Outline | about 8:3 | 515.928 x 193.48 um, 2.6666 | R11 |
+| Clock-pin slew (sign-off) | 60 ps at TT | tile 36.8 ps; top 84.5 ps at 32 of 7,001 pins (lockup latches and bank control registers, base variant) | R15, R16 |
 | Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 (sign-off routing passes at both) | R7, R11 |
-| DRC, sign-off deck | no class of error beyond a stock block's | tile none; top three classes at the supply via stacks (M6.W.2, V7.M7.EN.1, M7.W.5) | R7, R11 |
+| DRC, sign-off deck | no class of error beyond a stock block's | tile none; top none on 208 of 1,040 windows (base variant; R11 had three classes at the old grid's via stacks) | R15, R16 |
 | Scan | 16 chains, shift through each | 16 chains of 2,081 or 2,082 flip-flops pass the shift on the routed netlists | R11 |
 | Idle standard-cell power | at most 15% of full load | tile 0.84%, top 13.16% (routed, extracted) | R11 |
-| RVT share after recovery | at least 35% at each level | tile 86.0% (RVT), setup +84.0 ps, hold +6.1 ps; top not started | R12 |
+| RVT share after recovery | at least 35% at each level | tile 86.0% (RVT), setup +84.0 ps, hold +6.1 ps (SIGNOFF PASS); top 33.2% as routed, its recovery (`make top-eco`) written and not yet run | R15 |
 | Coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | R7, R11 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 18 of 20; tile passes both bars | R7 |
 
@@ -68,38 +71,35 @@ Closed:
   passes at both levels with 100% line and branch coverage. The three top-level and three
   tile-level mutant survivors are listed in the verification plan.
 - Constraints by level and mode, the tile flow to GDS with its own clock tree, its views one corner
-  a session, and the tile's sign-off (SIGNOFF PASS, recorded in `runs/signoff.csv`).
+  a session, and the tile's sign-off (SIGNOFF PASS, R7 and again from a clean checkout in R15).
 - The tile's leakage recovery as an ECO on its closed database (`make tile-eco`), with its own
-  sign-off configuration and [frozen] table.
+  sign-off configuration and [frozen] table (SIGNOFF PASS in R15).
 - The top flow to GDS on the planned floorplan, grid, scan plan and clock structure. Its detailed
-  route converges (R11) since the spine's cells are spread over its full height (R10).
+  route converges (R11, R15). With the grid's stacks built from fixed vias, its DRC passes on the
+  208 windows that sign-off draws (R16).
+- The top's sign-off of R15's base layout passes parasitics, power, IR drop (1.78%), structure,
+  equivalence, DRC, LVS and the rest but slack, clocks and electrical (R16).
 - The project's checks: scan shift through every chain, flat timing and flat clock in sta,
-  utilization, channels, outline, SLVT share, idle power and the tile's RVT share, and the
-  four-state reset check. Each was seen to fail on a bad input.
+  utilization, channels, outline, SLVT share, idle power, both levels' RVT share after recovery,
+  and the four-state reset check. Each was seen to fail on a bad input.
 
 Open:
 
-- The top's sign-off misses of R11 stand in `signoff/pending`. The scan scripts and the tree step
-  now avoid the name, port-buffer and bank-slew faults (R13 and R14, through the global route
-  only), and the closure ECO (`flow/top/closure_eco.tcl`, run by `make top-final`) repairs hold.
-  No run has routed either change. The ECO's first attempt, on R11's database, was stopped in its
-  detailed route, whose passes sweep the whole die (about 45 minutes each).
-- DRC at the top: the spine's M5-to-M8 supply stacks left M6 pads over 640 nm tall and V7
-  short of M7 enclosure, and the tiles' M6-to-M8 stacks left M7 pads 32 nm tall (R11).
-  `flow/top/pdn.tcl` now builds them from the technology's fixed vias, with at most six rows in
-  the spine. A scratch run of the changed flow reached the end of the global route without
-  overflow, with setup +21.1 ps and hold +2.3 ps on a fresh read of the SDC (R14); it was not
-  routed in detail, so the grid's DRC is still to be seen.
-- `make signoff` has not run end to end, and not from a clean checkout. One such run needs about
-  five hours on this machine, two of them in the top's detailed route.
-- The top's leakage recovery (RVT at least 35% of the top's cells) is not written.
-- The tile's recovery has no clean SIGNOFF PASS yet: its run with --record passed all 27 checks
-  but record, which failed only because the pending row for the missing figures was still listed.
-  The figures are now in `runs/signoff.csv` and the row is gone, but the run was not repeated.
-- Hand-off views: `make handoff` and `make top-views` are written and have not run on a closed top.
-- The flow's port delays count from a register picked when the SDC was last read; the flow now
-  reads it again before the global route and repairs setup to 20 ps (commit 074013f). R14 used it
-  through the global route only.
+- `make signoff` from a clean checkout (R15) completed the tile's part but failed in the top's
+  closure ECO: the ECO's 151 hold buffers sent the router over the whole die again, and its third
+  pass stopped with DRT-1231. The top's closed variant, its sign-off and the project's checks on
+  it were not reached, so no top figure of this layout comes from the closed variant. One full
+  run needs about six hours on this machine.
+- The top's misses in R16 stand in `signoff/pending`: hold at the operand inputs (-16.8 ps at FF),
+  slew at six bank-wrapper pins (361.5 ps against 320) and clock-pin slew at 32 pins (84.5 ps at
+  TT against 60). The flow now repairs operand hold 20 ps beyond the SDC at the global route,
+  splits clock leaves whose pins read over 55 ps at SS (R17, through the global route only), and
+  routes the closure ECO from the global route's guides. None of the three has been routed.
+- Flat timing, flat clock, scan shift and idle power were last run on R11's layout.
+- The top's leakage recovery (`make top-eco`, `signoff/vmu_top_eco.toml`) is written but has not
+  run on a top within its limits; the top is at 33.2% RVT as routed, under the 35% floor.
+- Hand-off views: `make handoff` (both levels, as closed and after recovery) and `make top-views`
+  have not run on a closed top.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
 
