@@ -63,7 +63,9 @@ ci: model-test xprop function placed-checks early
 # reads its level's sign-off extraction, so it is built after that run and signed off on its own.
 # A miss of a project check that stands in signoff/pending under its key (the target's name with
 # underscores) is reported and the run goes on.
-SIGNOFF_JOBS ?= 8
+# The top's DRC runs one window a job and ended its sign-off 100 minutes in at -j 4 (run R16),
+# so the top's runs get most of the machine.
+SIGNOFF_JOBS ?= 12
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_STATUS = build/signoff/status
 PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets-utilization targets-channels \
