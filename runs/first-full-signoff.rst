@@ -160,10 +160,32 @@ The DRC took 100 minutes of R16's 103 at ``-j 4``. R16's verdict::
 Record failed because the preview's configuration has no row in ``runs/signoff.csv``, which is
 kept for the committed configurations. Power at full load is 116.09 mW.
 
+Project checks on the base layout (R16)
+---------------------------------------
+
+With R15 stopped, the project's checks were run on its base layout in the same scratch clone,
+with the variables that name the top's netlist, database and parasitics pointed at the base
+variant and R16's extraction:
+
+============================== ============================================= =========
+Check                          R16 (R15's base layout)                       R11
+============================== ============================================= =========
+Scan shift                     16 chains of 2,081 or 2,082, SCAN PASS        pass
+Flat setup, func SS            +46.2 ps                                      +27.9 ps
+Flat setup, shift SS           +648.7 ps                                     +617.0 ps
+Flat hold, func FF             -12.2 ps, op_data[635] to lane 9's skid       -6.1 ps
+                               register (TNS -486.3 ps)
+Idle power                     top 13.70%, tile 0.84% (limit 15%)            13.16%
+Channels, outline, SLVT        4.992 to 5.040 um; 2.6666; SLVT 1.1%          pass
+============================== ============================================= =========
+
+Flat hold fails on the same operand paths as sign-off's slack check, 4.6 ps less deep. The flat
+reading times the tiles' netlists where sign-off reads their views; the difference was not
+traced further.
+
 Not run
 -------
 
-The closed variant's sign-off, the project's checks on the routed top (scan shift, flat timing,
-flat clock, targets, idle power), the top's leakage recovery and the hand-off views. The top's
-RVT share after routing is 33.2%, under the 35% floor, so the top's recovery (``make top-eco``,
-written in this session) is needed; it has not run on a top within its limits.
+The closed variant's sign-off and its project checks, the top's leakage recovery and the hand-off
+views. The top's RVT share after routing is 33.2%, under the 35% floor, so the top's recovery
+(``make top-eco``, written in this session) is needed; it has not run on a top within its limits.

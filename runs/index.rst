@@ -23,5 +23,5 @@ repository that the run used.
    R13, top, global route failed (scratch), c418c83, n/a, n/a, n/a, "1 (M6, op_data[124] at the west margin)", n/a, "3,422 hold buffers after the tree", "Top routed, first sign-off and closure ECO"
    R14, top, global route (scratch), 21d800e, "+21.7 (global route, flow); +21.1 (fresh read)", 0, "+5.0 (flow); +2.3 (fresh read, FF)", 0, n/a, "496 hold buffers at global route", "Top routed, first sign-off and closure ECO"
    R15, both, "tile and tile recovery signed off; top routed; closure ECO failed in its detailed route (DRT-1231)", aaeaf9d (make signoff from a clean clone), "tile +88.6 (sign-off SS); top +58.9 (fresh read, flow extraction)", 0, "tile +6.2 (sign-off FF); top -16.3 (fresh read, flow extraction)", 0, "0 (router, base); 779 when the ECO's route stopped", "top 26,611 cells, RVT 33.2%", First full sign-off run from a clean checkout
-   R16, top, sign-off of R15's base variant, a37bad4 (configuration), +58.4 (sign-off SS), 0, -16.8 (sign-off FF), 0, see record, "26,611 cells", First full sign-off run from a clean checkout
+   R16, top, sign-off and project checks of R15's base variant, a37bad4 (configuration), +58.4 (sign-off SS), 0, -16.8 (sign-off FF), 0, see record, "26,611 cells", First full sign-off run from a clean checkout
    R17, top, global route (scratch) from R15's placement, 1b38f12, n/a, n/a, +5.0 (flow; +25 on operand inputs), 0, n/a, "24 leaf twins, 1,239 hold buffers at global route", First full sign-off run from a clean checkout

@@ -32,8 +32,8 @@ top.
 |---|---|---|---|
 | Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off) | R7, R15 |
 | Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off) | R7, R15 |
-| Setup at SS, func (top) | no negative slack at 943 ps | +58.4 ps (sign-off of the base variant, every mode and corner met); +27.9 ps flat with the tiles' netlists (R11) | R16, R11 |
-| Hold, func and shift (top) | no negative slack | -16.8 ps at FF, -14.9 ps at SS on operand inputs (sign-off of the base variant, 293 endpoints at FF); the closure ECO repaired them to +0.12 ps at the flow's extraction but its route failed; -6.1 ps flat at FF (R11) | R16, R15 |
+| Setup at SS, func (top) | no negative slack at 943 ps | +58.4 ps (sign-off of the base variant, every mode and corner met); +46.2 ps flat with the tiles' netlists | R16 |
+| Hold, func and shift (top) | no negative slack | -16.8 ps at FF, -14.9 ps at SS on operand inputs (sign-off of the base variant, 293 endpoints at FF); the closure ECO repaired them to +0.12 ps at the flow's extraction but its route failed; -12.2 ps flat at FF | R16, R15 |
 | Throughput | at least 0.98 operations per cycle | 1.0 (workload, runs of 64 with prefetch) | R7, R11 |
 | Lanes | 12 to 16 | 16 | R1 |
 | Cells, tile | about 27,000 | 15,395 synthesized, 15,243 routed | R7 |
@@ -43,13 +43,13 @@ top.
 | Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top 1.78% on VDD and 1.31% on VSS (base variant) | R15, R16 |
 | SLVT share | at most 25% at each level | tile 0% at every stage; top at most 1.1% | R15 |
 | Tile utilization | 58% | 58.50% (cells and taps over the core, `make targets`) | R7 |
-| Channels | at most 10 um | 4.992 to 5.040 um | R11 |
-| Outline | about 8:3 | 515.928 x 193.48 um, 2.6666 | R11 |
+| Channels | at most 10 um | 4.992 to 5.040 um | R11, R16 |
+| Outline | about 8:3 | 515.928 x 193.48 um, 2.6666 | R11, R16 |
 | Clock-pin slew (sign-off) | 60 ps at TT | tile 36.8 ps; top 84.5 ps at 32 of 7,001 pins (lockup latches and bank control registers, base variant) | R15, R16 |
 | Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 (sign-off routing passes at both) | R7, R11 |
 | DRC, sign-off deck | no class of error beyond a stock block's | tile none; top none on 208 of 1,040 windows (base variant; R11 had three classes at the old grid's via stacks) | R15, R16 |
-| Scan | 16 chains, shift through each | 16 chains of 2,081 or 2,082 flip-flops pass the shift on the routed netlists | R11 |
-| Idle standard-cell power | at most 15% of full load | tile 0.84%, top 13.16% (routed, extracted) | R11 |
+| Scan | 16 chains, shift through each | 16 chains of 2,081 or 2,082 flip-flops pass the shift on the routed netlists (base variant) | R16 |
+| Idle standard-cell power | at most 15% of full load | tile 0.84%, top 13.70% (routed, extracted, base variant) | R16 |
 | RVT share after recovery | at least 35% at each level | tile 86.0% (RVT), setup +84.0 ps, hold +6.1 ps (SIGNOFF PASS); top 33.2% as routed, its recovery (`make top-eco`) written and not yet run | R15 |
 | Coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | R7, R11 |
 | Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 18 of 20; tile passes both bars | R7 |
@@ -95,7 +95,8 @@ Open:
   TT against 60). The flow now repairs operand hold 20 ps beyond the SDC at the global route,
   splits clock leaves whose pins read over 55 ps at SS (R17, through the global route only), and
   routes the closure ECO from the global route's guides. None of the three has been routed.
-- Flat timing, flat clock, scan shift and idle power were last run on R11's layout.
+- The project's checks ran on R15's base layout (R16): scan shift, idle power, channels, outline and
+  SLVT share pass, flat setup passes and flat hold misses on the operand inputs (-12.2 ps).
 - The top's leakage recovery (`make top-eco`, `signoff/vmu_top_eco.toml`) is written but has not
   run on a top within its limits; the top is at 33.2% RVT as routed, under the 35% floor.
 - Hand-off views: `make handoff` (both levels, as closed and after recovery) and `make top-views`
@@ -111,7 +112,7 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command, run by `.ci/run` (13.9 minutes from a clean clone of commit 83e01fb with an empty HOME on this machine): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
+| `make -j3 ci` | The test command, run by `.ci/run` (14.1 minutes from a clean clone of commit c69b139 with an empty HOME on this machine): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built. A miss of a check that stands in `signoff/pending` under its key lets the run go on |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing, GDS and the closure ECO, on the tile's views |
