@@ -175,6 +175,7 @@ Flat setup, func SS            +46.2 ps                                      +27
 Flat setup, shift SS           +648.7 ps                                     +617.0 ps
 Flat hold, func FF             -12.2 ps, op_data[635] to lane 9's skid       -6.1 ps
                                register (TNS -486.3 ps)
+Flat clock, func SS            insertion 535.5 ps, skew 57.4 ps              569.1, 86.8
 Idle power                     top 13.70%, tile 0.84% (limit 15%)            13.16%
 Channels, outline, SLVT        4.992 to 5.040 um; 2.6666; SLVT 1.1%          pass
 ============================== ============================================= =========

@@ -39,7 +39,7 @@ top.
 | Cells, tile | about 27,000 | 15,395 synthesized, 15,243 routed | R7 |
 | Cells, top's own | about 16,000 | 17,772 synthesized, 26,611 routed | R15 |
 | Tile clock insertion and skew | 195 ps and 40 ps (plan) | 168.0 ps and 22.5 ps at SS (sign-off) | R7 |
-| Unit insertion and skew, derated | 595 ps and 100 ps | 569.1 ps and 86.8 ps (flat, routed top) | R11 |
+| Unit insertion and skew, derated | 595 ps and 100 ps | 535.5 ps and 57.4 ps at SS (flat, routed top, base variant) | R16 |
 | Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top 1.78% on VDD and 1.31% on VSS (base variant) | R15, R16 |
 | SLVT share | at most 25% at each level | tile 0% at every stage; top at most 1.1% | R15 |
 | Tile utilization | 58% | 58.50% (cells and taps over the core, `make targets`) | R7 |
@@ -96,7 +96,8 @@ Open:
   splits clock leaves whose pins read over 55 ps at SS (R17, through the global route only), and
   routes the closure ECO from the global route's guides. None of the three has been routed.
 - The project's checks ran on R15's base layout (R16): scan shift, idle power, channels, outline and
-  SLVT share pass, flat setup passes and flat hold misses on the operand inputs (-12.2 ps).
+  SLVT share pass, flat clock passes (535.5 ps, 57.4 ps), flat setup passes and flat hold misses
+  on the operand inputs (-12.2 ps).
 - The top's leakage recovery (`make top-eco`, `signoff/vmu_top_eco.toml`) is written but has not
   run on a top within its limits; the top is at 33.2% RVT as routed, under the 35% floor.
 - Hand-off views: `make handoff` (both levels, as closed and after recovery) and `make top-views`
