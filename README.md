@@ -14,7 +14,7 @@ shared control.
 without a router violation (R15), and a sign-off of that base layout (R16) passes every check,
 DRC included, but three: hold at the operand inputs (-16.8 ps at FF), slew at six bank-wrapper
 pins, and clock-pin slew at 32 pins (lockup latches and bank control registers, 84.5 ps at TT
-against 60). The
+against 60), besides record, which keeps no row for that scratch configuration. The
 closure ECO that repairs the hold needed a second detailed route, which stopped with DRT-1231 in
 its third pass, so `make signoff` ran from a clean checkout through the tile's part and the top's
 base layout and then failed. The flow now repairs operand hold and splits slow clock leaves before
