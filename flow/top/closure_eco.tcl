@@ -63,8 +63,13 @@ foreach bterm [$block getBTerms] {
   if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [$bterm getName] in {core_clk fab_clk} } {
     continue
   }
+  # An input that nothing reads (ahb_htrans[0]) needs no buffer. One added there drives nothing
+  # and would send the detailed router over the die again (run R18).
   set others [$net getITerms]
-  set buffered [expr { [llength $others] > 0 }]
+  if { [llength $others] == 0 } {
+    continue
+  }
+  set buffered 1
   foreach iterm $others {
     if { ![regexp {^(BUFx|HB[0-9])} [[[$iterm getInst] getMaster] getName]] } {
       set buffered 0

@@ -32,3 +32,10 @@ set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direc
 # Setup repair after routing must not chase shift paths at 943 ps, as after placement. The
 # post-route hook releases them again.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# Slew margin for this stage
+# On R18's routed top, the flow's extraction read 344 ps of slew at an inverter in bank 3's wrapper
+# (limit 320 ps) that the global route's estimate had passed. Any cell that the closure ECO adds
+# costs a full detailed route, so this stage repairs slew to 20% under the limit, which took 13
+# buffers and 34 resized cells on R18's tree (run R19).
+set ::env(SLEW_MARGIN) 20
