@@ -83,13 +83,26 @@ proc within_limits {setup_floor} {
   set figures [figures]
   expr {[dict get $figures setup_SS] >= $setup_floor && [dict get $figures setup_FF] >= $setup_floor
         && [dict get $figures hold_SS] >= $::hold_floor && [dict get $figures hold_FF] >= $::hold_floor
-        && [dict get $figures slew] == 0 && [dict get $figures capacitance] == 0}
+        && [dict get $figures slew] <= $::slew_ceiling && [dict get $figures capacitance] <= $::capacitance_ceiling}
 }
 
 describe start
-set cheap_floor [expr {[dict get [figures] setup_SS] - $cheap_loss}]
+set start [figures]
+set cheap_floor [expr {[dict get $start setup_SS] - $cheap_loss}]
+
+# A closed level that already misses a floor or a limit is recovered too, so that its recovered
+# variant exists and is signed off with the same misses. No figure may then get worse than at
+# the start: the floors come down to the start's slacks, and the start's slew and capacitance
+# misses are a ceiling (R18's top started at +1.8 ps of hold at FF and two slew misses).
+set slew_ceiling 0
+set capacitance_ceiling 0
 if {![within_limits $setup_floor]} {
-  error "leakage_recovery: the start database is already outside the limits"
+  set setup_floor [expr {min($setup_floor, [dict get $start setup_SS], [dict get $start setup_FF])}]
+  set hold_floor [expr {min($hold_floor, [dict get $start hold_SS], [dict get $start hold_FF])}]
+  set slew_ceiling [dict get $start slew]
+  set capacitance_ceiling [dict get $start capacitance]
+  puts [format "eco: the start misses a floor or a limit; floors now setup %.2f ps, hold %.2f ps, at most %d slew and %d capacitance violations" \
+    $setup_floor $hold_floor $slew_ceiling $capacitance_ceiling]
 }
 
 # Kept cells
