@@ -35,12 +35,12 @@ DR-7         Prefetch on every operation keeps every bank  high     An AHB acces
                                                                     skipped.
 DR-8         Tile enable registers clocked at the tile     high     The enable registers are on the       Flat clock script (``make
              pin (370 ps) sit 200 ps from the other top             balanced register tree.               flat-clock``) and sign-off clocks
-             registers, over the 100 ps skew limit.                                                       check at the top, runs R11 (86.8 ps flat) and R16 (57.4 ps)
+             registers, over the 100 ps skew limit.                                                       check at the top, runs R11 (86.8 ps flat), R16 (57.4 ps) and R18 (77.3 ps, closed top)
 DR-9         370 + 200 ps of insertion becomes 623 ps      high     Budgets of 345 ps to the tile pins    Flat insertion script at SS
-             with the 5% derate and the port's driver.              and 195 ps inside the tile.           (``make flat-clock``), runs R11 (569.1 ps) and R16 (535.5 ps)
+             with the 5% derate and the port's driver.              and 195 ps inside the tile.           (``make flat-clock``), runs R11 (569.1 ps), R16 (535.5 ps) and R18 (534.8 ps)
 DR-10        Single feed points on a 50 um bump pitch      medium   Tile 0.5% and top 2.0%, with sources  Sign-off ir at both levels: runs R7
-             drop 1.6 to 2.2% in the top alone.                     on the M9 straps under each 16 um     and R15 (tile, 0.16%) and R16 (top
-                                                                    pad.                                  before the closure ECO, VDD 1.78%)
+             drop 1.6 to 2.2% in the top alone.                     on the M9 straps under each 16 um     and R18 (tile 0.16%, closed top VDD
+                                                                    pad.                                  1.78% and VSS 1.31%)
 R2-1         core_rst_n falls inside the setup window of   high     core_rst_n passes through a           Sign-off crossings on the final top
              a core_clk edge while an AHB write is about            synchronizer on both edges before     netlist, run R11 (routed top); not visible in RTL
              to reach a bank. Some flip-flops see the               any functional register; the fab      simulation

@@ -25,3 +25,6 @@ repository that the run used.
    R15, both, "tile and tile recovery signed off; top routed; closure ECO failed in its detailed route (DRT-1231)", aaeaf9d (make signoff from a clean clone), "tile +88.6 (sign-off SS); top +58.9 (fresh read, flow extraction)", 0, "tile +6.2 (sign-off FF); top -16.3 (fresh read, flow extraction)", 0, "0 (router, base); 779 when the ECO's route stopped", "top 26,611 cells, RVT 33.2%", First full sign-off run from a clean checkout
    R16, top, sign-off and project checks of R15's base variant, a37bad4 (configuration), +58.4 (sign-off SS), 0, -16.8 (sign-off FF), 0, see record, "26,611 cells", First full sign-off run from a clean checkout
    R17, top, global route (scratch) from R15's placement, 1b38f12, n/a, n/a, +5.0 (flow; +25 on operand inputs), 0, n/a, "24 leaf twins, 1,239 hold buffers at global route", First full sign-off run from a clean checkout
+   R18, both, "make signoff from a clean checkout: both levels to GDS and signed off, project checks; top recovery stopped", 7d9121d (make signoff from a clean clone), "tile +88.6, top +29.6 (sign-off SS)", 0, "tile +6.2, top +1.6 (sign-off FF)", 0, "0 (router, both variants; sign-off deck 0)", "top 27,330 cells, RVT 34.9%", Second full sign-off run from a clean checkout
+   R19, top, global route (scratch) from R18's tree, "72ddbe6, with a 12 ps hold margin that was then dropped", n/a, n/a, "+12.0 (flow, at a 12 ps margin)", 0, n/a, "4,434 hold buffers at a 12 ps margin (R18: 1,239)", Second full sign-off run from a clean checkout
+   R20, top, leakage recovery (scratch) of R18's closed top, 9ed9818, "+29.5 (sign-off extraction)", 0, "+1.8 (sign-off extraction, FF)", n/a, n/a, "RVT 34.9% to 37.6%, 747 swaps", Second full sign-off run from a clean checkout

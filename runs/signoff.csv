@@ -61,10 +61,11 @@ vmu_top,core_area_um2,98972.1
 vmu_top,die_area_um2,99821.7
 vmu_top,excepted_endpoints,464
 vmu_top,exceptions,16
-vmu_top,hold_slack_ns,-0.021035
+vmu_top,hold_slack_ns,0.001611
 vmu_top,max_delays_ns,0.943
 vmu_top,period_ns,0.943
-vmu_top,setup_slack_ns,0.041195
+vmu_top,power_mw,116.445
+vmu_top,setup_slack_ns,0.02955
 vmu_top,synth_cells,17772
 vmu_top,timed_endpoints,34590
 vmu_top,wire_length_um,415475
