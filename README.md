@@ -99,6 +99,8 @@ Open:
   `top-eco-idle-power` failed on a missing database. The recovery now holds every figure to the
   start's instead (commit 9ed9818); on R18's top it reached 37.6% RVT with unchanged slacks (R20,
   scratch), which has not been signed off. `runs/signoff.csv` has no row for `vmu_top_eco` yet.
+  `signoff/pending` lists the recovered top's electrical, clocks and record checks and the two
+  project checks on it, with R18's state and R20's figures.
 - The commits after 7d9121d (slew margin, closure ECO, recovery) have not been through
   `make signoff`. One full run takes about five hours on this machine.
 - Hand-off views: `make handoff` (both levels, as closed and after recovery) and `make top-views`
