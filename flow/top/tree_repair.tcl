@@ -261,6 +261,59 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Leaf drivers away from their registers
+# The tree builder can leave a leaf's driver beside its dummy load, away from the registers that it
+# clocks. On R18's top, bank 0's write-data leaf drove seven registers 51 um off: the placement
+# estimate read 42 ps of slew at SS there and sign-off 73 ps at TT. A leaf driver more than 25 um
+# from its registers' centroid is moved onto it, which shortens that wire and lengthens the one
+# into the driver. Leaves that reach a tile or a bank are left as built.
+set moved_drivers 0
+foreach net [$block getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set driver [net_driver $net]
+  if { $driver == "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+       || [$driver getPlacementStatus] in {FIRM LOCKED COVER} } {
+    continue
+  }
+  set registers 0
+  set sum_x 0
+  set sum_y 0
+  set reaches_macro 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] } {
+      set reaches_macro 1
+      break
+    }
+    if { [string match clkload* [[$iterm getInst] getName]] || [string match BUF* [$master getName]] } {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    incr registers
+    set sum_x [expr { $sum_x + [$pin_box xCenter] }]
+    set sum_y [expr { $sum_y + [$pin_box yCenter] }]
+  }
+  if { $reaches_macro || $registers == 0 } {
+    continue
+  }
+  set box [$driver getBBox]
+  set center_x [expr { $sum_x / $registers }]
+  set center_y [expr { $sum_y / $registers }]
+  set driver_x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+  set driver_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  set distance [expr { (abs($center_x - $driver_x) + abs($center_y - $driver_y)) / double($dbu) }]
+  if { $distance > 25.0 } {
+    $driver setLocation [expr { $center_x - [$box getDX] / 2 }] [expr { $center_y - [$box getDY] / 2 }]
+    incr moved_drivers
+  }
+}
+utl::info FLW 984 "$moved_drivers leaf drivers moved onto their registers"
+
 # Leaf slew
 # A leaf whose sinks lie far apart reads too much slew at its far pins: lockup latches beside the
 # tiles' scan_out pins and the banks' control registers read up to 93 ps at SS here and 84 ps
