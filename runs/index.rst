@@ -28,3 +28,4 @@ repository that the run used.
    R18, both, "make signoff from a clean checkout: both levels to GDS and signed off, project checks; top recovery stopped", 7d9121d (make signoff from a clean clone), "tile +88.6, top +29.6 (sign-off SS)", 0, "tile +6.2, top +1.6 (sign-off FF)", 0, "0 (router, both variants; sign-off deck 0)", "top 27,330 cells, RVT 34.9%", Second full sign-off run from a clean checkout
    R19, top, global route (scratch) from R18's tree, "72ddbe6, with a 12 ps hold margin that was then dropped", n/a, n/a, "+12.0 (flow, at a 12 ps margin)", 0, n/a, "4,434 hold buffers at a 12 ps margin (R18: 1,239)", Second full sign-off run from a clean checkout
    R20, top, leakage recovery (scratch) of R18's closed top, 9ed9818, "+29.5 (sign-off extraction)", 0, "+1.8 (sign-off extraction, FF)", n/a, n/a, "RVT 34.9% to 37.6%, 747 swaps", Second full sign-off run from a clean checkout
+   R21, top, clock tree (scratch) from R18's placement, 1573a0a, n/a, n/a, +4.7 (flow), n/a, n/a, "12 leaf drivers moved, 3,085 hold buffers", Second full sign-off run from a clean checkout

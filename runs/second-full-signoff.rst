@@ -143,6 +143,17 @@ Hold repair time (3 threads in R19)      14 min      51 min
 The 12 ps hold margin cost 3,200 more buffers and 37 more minutes of repair, more than the
 closure ECO's full detailed route costs, and was dropped. The slew margin stays: it upsized both
 bank inverters to INVx3 in R19. Also after R18, the closure ECO leaves an input that nothing
-reads unbuffered (commit 72ddbe6). Neither change has been routed. The clock leaf behind bank 0's
-write-data gate is not fixed yet: its driver should stand among its sinks, or the twin rule should
-judge distance as well as the placement estimate.
+reads unbuffered (commit 72ddbe6). Neither change has been routed.
+
+R21 ran the clock tree again from R18's placement with a new step in ``flow/top/tree_repair.tcl``:
+a leaf driver more than 25 um from the centroid of its registers is moved onto it, before the
+twin rule. Of R18's 1,059 leaves, 13 had their driver over 20 um from that centroid, the worst
+being bank 0's write-data leaf at 51.1 um::
+
+    [INFO FLW-0984] 12 leaf drivers moved onto their registers
+    [INFO FLW-0983] 24 leaf twins
+    [INFO RSZ-0032] Inserted 3085 hold buffers.
+
+After legalization the farthest driver stands 21.7 um from its registers' centroid, and the
+tree's hold buffers (3,085) and the flow's hold slack (+4.7 ps) are as in R18. Whether the seven
+pins then meet 60 ps at TT needs a routed and extracted top; R21 went no further than the tree.

@@ -19,8 +19,8 @@ for slack that no longer failed, since removed, and the record check, whose move
 then written to `runs/signoff.csv`. Every project check passes. The top's leakage
 recovery stopped on those misses, so its recovered variant was not built in R18. The recovery now
 starts from such a database and holds every figure to it (R20, scratch: RVT 34.9% to 37.6%, slacks
-unchanged), and the global route now repairs slew with a margin (R19); neither has been through a
-full run.
+unchanged), the global route now repairs slew with a margin (R19), and the tree repair moves leaf
+drivers onto their registers (R21); none of these has been through a full run.
 
 ## Targets and results
 
@@ -93,7 +93,8 @@ Open:
   inverters that drive four tiles over 35 fF (343.7 ps at SS against 320), and clock-pin slew at
   seven registers of one leaf whose driver stands about 50 um from them (73.3 ps at TT against
   60). The global route now repairs slew 20% under the limit, which fixed both inverters at the
-  global route (R19). The clock leaf has a diagnosis and no fix yet.
+  global route (R19), and the tree repair now moves a leaf driver that stands far from its
+  registers onto them (R21, through the clock tree only).
 - The top's leakage recovery stopped in R18 on the closed top's misses (hold +1.8 ps under its
   5 ps floor, two slew misses), so `signoff/vmu_top_eco.toml`, `top-eco-vt` and
   `top-eco-idle-power` failed on a missing database. The recovery now holds every figure to the
@@ -101,7 +102,7 @@ Open:
   scratch), which has not been signed off. `runs/signoff.csv` has no row for `vmu_top_eco` yet.
   `signoff/pending` lists the recovered top's electrical, clocks and record checks and the two
   project checks on it, with R18's state and R20's figures.
-- The commits after 7d9121d (slew margin, closure ECO, recovery) have not been through
+- The commits after 7d9121d (slew margin, closure ECO, recovery, leaf drivers) have not been through
   `make signoff`. One full run takes about five hours on this machine.
 - Hand-off views: `make handoff` (both levels, as closed and after recovery) and `make top-views`
   have not run on a closed top.
