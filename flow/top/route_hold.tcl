@@ -35,7 +35,7 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # Slew margin for this stage
 # On R18's routed top, the flow's extraction read 344 ps of slew at an inverter in bank 3's wrapper
-# (limit 320 ps) that the global route's estimate had passed. Any cell that the closure ECO adds
-# costs a full detailed route, so this stage repairs slew to 20% under the limit, which took 13
-# buffers and 34 resized cells on R18's tree (run R19).
+# (limit 320 ps) that the global route's estimate had passed. This stage repairs slew to 20% under
+# the limit, which took 13 buffers and 34 resized cells on R18's tree (run R19), so that the
+# closure ECO has few cells to add and route.
 set ::env(SLEW_MARGIN) 20
