@@ -67,6 +67,9 @@ ci: model-test xprop function placed-checks early
 # so the top's runs get most of the machine.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_TILE_JOBS ?= 4
+
+# A release run passes --release here, which holds each configuration to the release bars as well
+SIGNOFF_ARGS ?=
 SIGNOFF_STATUS = build/signoff/status
 PROJECT_CHECKS = xprop scan-shift flat-timing flat-clock targets-utilization targets-channels \
 	targets-outline targets-vt targets-idle-power
@@ -89,16 +92,16 @@ endef
 signoff-tile: tile-final
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile.toml --out build/signoff/vmu_tile || status=1; \
+	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_tile || status=1; \
 	$(MAKE) --no-print-directory tile-eco || status=1; \
-	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile_eco.toml --out build/signoff/vmu_tile_eco || status=1; \
+	signoff run -j $(SIGNOFF_TILE_JOBS) signoff/vmu_tile_eco.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_tile_eco || status=1; \
 	$(call project_checks,tile-eco-vt); \
 	echo $$status > $(SIGNOFF_STATUS)/tile
 
 signoff-top: top-final
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml --out build/signoff/vmu_top || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_top || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/top
 
 signoff-checks: top-final
@@ -110,7 +113,7 @@ signoff-checks: top-final
 signoff-top-eco: signoff-tile signoff-top
 	status=0; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top_eco.toml --out build/signoff/vmu_top_eco || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_top_eco || status=1; \
 	$(call project_checks,top-eco-vt top-eco-idle-power); \
 	echo $$status > $(SIGNOFF_STATUS)/top_eco
 
@@ -126,16 +129,15 @@ signoff:
 
 # Hand-off views of both levels, as closed and after leakage recovery: layout, abstract, timing
 # views a corner, netlist, sign-off's extraction at each corner, and the constraints of both
-# modes, with a manifest in each folder. The recovered levels keep their port cones, so the closed
-# levels' abstracts and timing views serve them too. The extraction is sign-off's, so make
-# signoff must have run on the same databases.
+# modes, with a manifest in each folder. The extraction is sign-off's, so make signoff must have
+# run on the same databases.
 HANDOFF = build/handoff
 TILE_FINAL = build/tile/results/asap7/vmu_tile/base
 TOP_FINAL = build/top/results/asap7/vmu_top/closed
 TILE_ECO_FINAL = build/tile_eco/results/asap7/vmu_tile/eco
 TOP_ECO_FINAL = build/top_eco/results/asap7/vmu_top/eco
 
-# Arguments: level, results folder, sign-off configuration, hand-off folder
+# Arguments: level, results folder, sign-off configuration, hand-off folder, views folder
 define handoff_level
 mkdir -p $(4)
 cp $(2)/6_final.gds $(4)/$(1).gds
@@ -143,18 +145,17 @@ cp $(2)/6_final.v $(4)/$(1).v
 for corner in SS TT FF; do \
 	cp build/signoff/$(3)/parasitics/$$corner.spef $(4)/$(1)_$$corner.spef || exit 1; \
 done
-cp build/$(subst vmu_,,$(1))/views/$(1).lef build/$(subst vmu_,,$(1))/views/$(1)_slow.lib \
-	build/$(subst vmu_,,$(1))/views/$(1)_typical.lib build/$(subst vmu_,,$(1))/views/$(1)_fast.lib $(4)/
+cp $(5)/$(1).lef $(5)/$(1)_slow.lib $(5)/$(1)_typical.lib $(5)/$(1)_fast.lib $(4)/
 cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4)/
 python3 flow/scripts/handoff_manifest.py $(4) --source $(2)/6_final.odb --expect 10
 endef
 
-handoff: tile-views top-views tile-eco top-eco
+handoff: tile-views top-views tile-eco-views top-eco-views
 	rm -rf $(HANDOFF)
-	$(call handoff_level,vmu_tile,$(TILE_FINAL),vmu_tile,$(HANDOFF)/closed/vmu_tile)
-	$(call handoff_level,vmu_top,$(TOP_FINAL),vmu_top,$(HANDOFF)/closed/vmu_top)
-	$(call handoff_level,vmu_tile,$(TILE_ECO_FINAL),vmu_tile_eco,$(HANDOFF)/recovered/vmu_tile)
-	$(call handoff_level,vmu_top,$(TOP_ECO_FINAL),vmu_top_eco,$(HANDOFF)/recovered/vmu_top)
+	$(call handoff_level,vmu_tile,$(TILE_FINAL),vmu_tile,$(HANDOFF)/closed/vmu_tile,$(TILE_VIEWS_DIR))
+	$(call handoff_level,vmu_top,$(TOP_FINAL),vmu_top,$(HANDOFF)/closed/vmu_top,$(TOP_VIEWS_DIR))
+	$(call handoff_level,vmu_tile,$(TILE_ECO_FINAL),vmu_tile_eco,$(HANDOFF)/recovered/vmu_tile,$(ECO_VIEWS_DIR))
+	$(call handoff_level,vmu_top,$(TOP_ECO_FINAL),vmu_top_eco,$(HANDOFF)/recovered/vmu_top,$(TOP_ECO_VIEWS_DIR))
 	ls -lR $(HANDOFF)
 
 clean:

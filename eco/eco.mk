@@ -138,3 +138,34 @@ top-eco-idle-power:
 		--top-odb=$(TOP_ECO_ODB) --top-spef=$(TOP_ECO_RESULTS)/6_final.spef \
 		--tile-lib=$(VMU_ROOT)/build/tile/views/vmu_tile_typical.lib --out=$(TOP_ECO_BUILD)/targets/power \
 		> $(TOP_ECO_BUILD)/targets/idle_power.log 2>&1; status=$$?; cat $(TOP_ECO_BUILD)/targets/idle_power.log; exit $$status
+
+# Views of the recovered levels for hand-off, one corner a session as for the closed levels
+# The recovered top is timed with the recovered tile's views.
+ECO_VIEWS_DIR := $(ECO_BUILD)/views
+ECO_VIEWS_STAMP := $(ECO_STAMPS)/views-$(call content_hash,$(VMU_ROOT)/flow/tile/views.tcl \
+	$(VMU_ROOT)/flow/scripts/view_sdc.tcl,$(ECO_HASH))
+TOP_ECO_VIEWS_DIR := $(TOP_ECO_BUILD)/views
+TOP_ECO_VIEWS_STAMP := $(TOP_ECO_STAMPS)/views-$(call content_hash,$(VMU_ROOT)/flow/top/views.tcl \
+	$(VMU_ROOT)/flow/scripts/view_sdc.tcl,$(TOP_ECO_HASH))
+
+.PHONY: tile-eco-views top-eco-views
+tile-eco-views: $(ECO_VIEWS_STAMP)
+top-eco-views: $(TOP_ECO_VIEWS_STAMP)
+
+$(ECO_VIEWS_STAMP): | $(ECO_STAMP)
+	rm -f $(ECO_STAMPS)/views-*
+	mkdir -p $(ECO_VIEWS_DIR)
+	for corner in slow typical fast; do \
+		$(ECO_ORFS) RUN_SCRIPT=$(VMU_ROOT)/flow/tile/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(ECO_VIEWS_DIR) run || exit 1; \
+	done
+	touch $@
+
+$(TOP_ECO_VIEWS_STAMP): | $(TOP_ECO_STAMP) $(ECO_VIEWS_STAMP)
+	rm -f $(TOP_ECO_STAMPS)/views-*
+	for corner in slow typical fast; do \
+		$(subst TILE_VIEWS=$(TOP_TILE_VIEWS) ,TILE_VIEWS=$(ECO_VIEWS_DIR) ,$(TOP_ECO_ORFS)) \
+			RUN_SCRIPT=$(VMU_ROOT)/flow/top/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(TOP_ECO_VIEWS_DIR) run || exit 1; \
+	done
+	touch $@

@@ -48,7 +48,8 @@ TOP_PLACE_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,scan_nets.tcl scan_st
 TOP_BACKEND := $(TOP_FLOW)/backend.mk
 TOP_CTS_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,clock_tree.tcl tree_repair.tcl),$(TOP_PLACE_HASH))
 TOP_ROUTE_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,route_hold.tcl route_release.tcl),$(TOP_CTS_HASH))
-TOP_FINAL_HASH := $(call top_hash,$(TOP_BACKEND) $(TOP_FLOW)/closure_eco.tcl $(TOP_FLOW)/closure_release.tcl,$(TOP_ROUTE_HASH))
+TOP_FINAL_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,closure_eco.tcl clock_balance.tcl closure_release.tcl) \
+	$(TOP_ROOT)/flow/scripts/flat_load.tcl,$(TOP_ROUTE_HASH))
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
@@ -115,6 +116,13 @@ $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 # and GDS steps follow as for the base.
 TOP_ORFS_CLOSED = $(TOP_ORFS_BACKEND) FLOW_VARIANT=closed
 
+# Clock balance ahead of the closure ECO, timed flat on the flow's extraction of both levels
+TOP_CLOCK_BALANCE_ENV = VMU_ROOT=$(TOP_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow \
+	FLAT_SDC=$(TOP_ROOT)/constraints/vmu_top_func.sdc FLAT_OUT=$(TOP_BUILD)/clock_balance \
+	FLAT_SEQ_LIB_DIR=$(FLAT_LIB_DIR) FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
+	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
+	FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef CLOCK_BALANCE_FILE=$(TOP_CLOSED)/clock_balance.txt
+
 $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	rm -f $(TOP_STAMPS)/final-*
 	$(TOP_ORFS_BACKEND) do-finish
@@ -122,7 +130,12 @@ $(TOP_FINAL_STAMP): | $(TOP_ROUTE_STAMP)
 	$(call top_cell_mix,6_final.odb)
 	mkdir -p $(TOP_CLOSED) $(TOP_BUILD)/reports/asap7/vmu_top/closed
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_CLOSED)/6_1_fill.sdc
+	$(TOP_CLOCK_BALANCE_ENV) $(STA) -no_init -no_splash -threads $(TOP_THREADS) \
+		-exit $(TOP_FLOW)/clock_balance.tcl > $(TOP_BUILD)/clock_balance.log 2>&1 \
+		|| { tail -n 5 $(TOP_BUILD)/clock_balance.log; exit 1; }
+	grep '^clock_balance:' $(TOP_BUILD)/clock_balance.log
 	$(subst NUM_CORES=$(TOP_THREADS),NUM_CORES=$(TOP_ROUTE_THREADS),$(TOP_ORFS_CLOSED)) \
+		CLOCK_BALANCE_FILE=$(TOP_CLOSED)/clock_balance.txt \
 		RUN_SCRIPT=$(TOP_FLOW)/closure_eco.tcl RUN_LOG_NAME_STEM=5_4_closure_eco \
 		ECO_START_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_START_SPEF=$(TOP_RESULTS)/6_final.spef \
 		ECO_ROUTED_DB=$(TOP_CLOSED)/5_4_eco_routed.odb ECO_HELD_FILE=$(TOP_CLOSED)/5_4_eco_held.tcl \

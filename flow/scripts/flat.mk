@@ -96,6 +96,9 @@ FLAT_STA = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 FLAT_INPUTS := $(FLAT_SEQ_LIBS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT_TOP_SPEF))
 
+# The top's clock balance times the routed top flat with these libraries
+$(TOP_FINAL_STAMP): | $(FLAT_SEQ_LIBS)
+
 .PHONY: flat-timing flat-clock
 
 # Setup at SS and hold at FF in both modes, one session each

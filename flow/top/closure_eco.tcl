@@ -24,6 +24,24 @@ set ::clock_tree_built 1
 read_sdc $::env(VMU_CONSTRAINTS)/vmu_top_func.sdc
 set_propagated_clock [all_clocks]
 
+# Clock balance
+# Vt swaps in the top's tree, chosen on flat timing by clock_balance.tcl. They come ahead of the
+# snapshot below, because they keep every pin and wire, so their nets need no new route. Hold
+# repair then sees the balanced tree.
+set balance_in [open $::env(CLOCK_BALANCE_FILE)]
+set balance_swaps [split [string trim [read $balance_in]] "\n"]
+close $balance_in
+foreach swap $balance_swaps {
+  lassign $swap name from to
+  set inst [$block findInst $name]
+  if { $inst == "NULL" || [[$inst getMaster] getName] ne $from } {
+    utl::error FLW 998 "clock balance: $name is not a $from in this database"
+  }
+  $inst swapMaster [[ord::get_db] findMaster $to]
+  utl::info FLW 998 "clock balance: $name from $from to $to"
+}
+utl::info FLW 999 "clock balance: [llength $balance_swaps] cells swapped"
+
 # Connections before the edits, to find the nets whose wires must go
 proc net_signature { net } {
   set pins {}
