@@ -150,7 +150,7 @@ cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4)/
 python3 flow/scripts/handoff_manifest.py $(4) --source $(2)/6_final.odb --expect 10
 endef
 
-handoff: tile-views top-views tile-eco-views top-eco-views
+handoff: tile-views top-views tile-eco-views top-eco-views leakage
 	rm -rf $(HANDOFF)
 	$(call handoff_level,vmu_tile,$(TILE_FINAL),vmu_tile,$(HANDOFF)/closed/vmu_tile,$(TILE_VIEWS_DIR))
 	$(call handoff_level,vmu_top,$(TOP_FINAL),vmu_top,$(HANDOFF)/closed/vmu_top,$(TOP_VIEWS_DIR))

@@ -169,3 +169,28 @@ $(TOP_ECO_VIEWS_STAMP): | $(TOP_ECO_STAMP) $(ECO_VIEWS_STAMP)
 			VIEW_CORNER=$$corner VIEW_DIR=$(TOP_ECO_VIEWS_DIR) run || exit 1; \
 	done
 	touch $@
+
+# Leakage of each level's own cells, closed and recovered, at every corner, one corner a session
+LEAKAGE_DIR := $(VMU_ROOT)/build/leakage
+LEAKAGE_ORFS = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -C $(FLOW_HOME) WORK_HOME=$(LEAKAGE_DIR) \
+	NUM_CORES=4 RUN_SCRIPT=$(VMU_ROOT)/flow/scripts/leakage.tcl
+
+# Arguments: label, database, design configuration, tile views (top only)
+define leakage_level
+for corner in slow typical fast; do \
+	$(LEAKAGE_ORFS) DESIGN_CONFIG=$(3) $(if $(4),TILE_VIEWS=$(4) LEAKAGE_TILE_VIEWS=$(4)) \
+		RUN_LOG_NAME_STEM=leakage_$(1)_$$corner LEAKAGE_CORNER=$$corner LEAKAGE_DB=$(2) LEAKAGE_LABEL=$(1) \
+		run > $(LEAKAGE_DIR)/$(1)_$$corner.log 2>&1 || { tail -n 5 $(LEAKAGE_DIR)/$(1)_$$corner.log; exit 1; }; \
+	grep '^leakage:' $(LEAKAGE_DIR)/$(1)_$$corner.log >> $(LEAKAGE_DIR)/leakage.txt || exit 1; \
+done
+endef
+
+.PHONY: leakage
+leakage: tile-eco-views top-eco
+	rm -rf $(LEAKAGE_DIR)
+	mkdir -p $(LEAKAGE_DIR)
+	$(call leakage_level,tile_closed,$(TILE_RESULTS)/6_final.odb,$(TILE_CONFIG))
+	$(call leakage_level,tile_recovered,$(ECO_ODB),$(TILE_CONFIG))
+	$(call leakage_level,top_closed,$(TOP_CLOSED)/6_final.odb,$(TOP_BACKEND),$(TILE_VIEWS_DIR))
+	$(call leakage_level,top_recovered,$(TOP_ECO_ODB),$(TOP_BACKEND),$(ECO_VIEWS_DIR))
+	cat $(LEAKAGE_DIR)/leakage.txt
