@@ -147,7 +147,7 @@ for corner in SS TT FF; do \
 done
 cp $(5)/$(1).lef $(5)/$(1)_slow.lib $(5)/$(1)_typical.lib $(5)/$(1)_fast.lib $(4)/
 cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4)/
-python3 flow/scripts/handoff_manifest.py $(4) --source $(2)/6_final.odb --expect 10
+python3 flow/scripts/handoff_manifest.py $(4) --source $(2)/6_final.odb --expect 11
 endef
 
 handoff: tile-views top-views tile-eco-views top-eco-views leakage
