@@ -382,15 +382,18 @@ timing.
 Hand-off views
 --------------
 
-``make handoff`` first builds the views and the recovered variants of both levels (``tile-views``,
-``top-views``, ``tile-eco``, ``top-eco``). It then deletes ``build/handoff`` and writes one folder
-for each variant and level, ``build/handoff/<variant>/<level>/``, with ``closed`` or ``recovered``
-as the variant and ``vmu_tile`` or ``vmu_top`` as the level. Each folder holds ten files and a
-``manifest.csv`` that gives each file's size and SHA-256, the database it was taken from and the
-commit that built it. The closed variant is a
-level as routed and closed. The recovered variant is the same level after its leakage recovery,
-which swaps cells to RVT in place and keeps the port cones, the clock tree, the placement and the
-wiring. The recovered top holds the recovered tile in all sixteen slots.
+``make handoff`` first builds the views of both variants of both levels (``tile-views``,
+``top-views``, ``tile-eco-views``, ``top-eco-views``) and the leakage figures (``leakage``). It
+then deletes ``build/handoff`` and writes one folder for each variant and level,
+``build/handoff/<variant>/<level>/``, with ``closed`` or ``recovered`` as the variant and
+``vmu_tile`` or ``vmu_top`` as the level. Each folder holds eleven files and a ``manifest.csv``
+that gives each file's size and SHA-256, the database it was taken from and the commit that built
+it. The closed variant is a level as routed and closed. The recovered variant is the same level
+after its leakage recovery, which swaps cells to RVT in place and keeps the clock tree, the cells
+between the data ports and the first or last registers, the placement and the wiring. The trees of
+scan_en and scan_mode are swapped too, so the recovered tile's views differ from the closed ones
+on those pins (scan_en setup at SS 176.1 ps closed, 256.8 ps recovered, on R22's tile). The
+recovered top holds the recovered tile in all sixteen slots and is timed with its views.
 
 .. csv-table:: Files in each folder
    :header: "File", "Closed variant, from", "Recovered variant, from"
@@ -398,8 +401,8 @@ wiring. The recovered top holds the recovered tile in all sixteen slots.
    "<level>.gds", "the final GDS of the closed level", "the final GDS of the recovered level"
    "<level>.v", "the final netlist of the closed level", "the final netlist of the recovered level"
    "<level>_SS.spef, <level>_TT.spef, <level>_FF.spef", "sign-off's extraction of the closed level, one a corner", "sign-off's extraction of the recovered level"
-   "<level>.lef", "the abstract of the closed level", "the abstract of the closed level"
-   "<level>_slow.lib, <level>_typical.lib, <level>_fast.lib", "the timing views of the closed level, one corner a session", "the timing views of the closed level"
+   "<level>.lef", "the abstract of the closed level", "the abstract of the recovered level"
+   "<level>_slow.lib, <level>_typical.lib, <level>_fast.lib", "the timing views of the closed level, one corner a session", "the timing views of the recovered level, one corner a session"
    "<level>_func.sdc, <level>_shift.sdc", "the committed constraints", "the committed constraints"
 
 The GDS of the top includes the layout of its tiles (closed tiles in the closed top, recovered

@@ -190,3 +190,14 @@ top-bumps: $(TOP_FLOORPLAN_STAMP)
 	TOP_DB=$(TOP_RESULTS)/2_floorplan.odb TOML=$(TOP_ROOT)/signoff/vmu_top.common.toml \
 		openroad -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/bumps.log \
 		-exit $(TOP_FLOW)/bump_sources.tcl
+
+# Clock leaves of the closed top at SS and TT on sign-off's extraction, for the run records
+.PHONY: top-clock-leaves
+top-clock-leaves: $(TOP_FINAL_STAMP)
+	for corner in SS TT; do \
+		TOP_DB=$(TOP_CLOSED)/6_final.odb TOP_SPEF=$(TOP_ROOT)/build/signoff/vmu_top/parasitics/$$corner.spef \
+		TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) LEAVES_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+		openroad -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_BUILD)/clock_leaves_$$corner.log \
+			-exit $(TOP_FLOW)/clock_leaves.tcl > /dev/null || exit 1; \
+		grep '^clock_leaves:' $(TOP_BUILD)/clock_leaves_$$corner.log; \
+	done
