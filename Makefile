@@ -59,8 +59,12 @@ ci: model-test xprop function placed-checks early
 # Every level is built to GDS, each is signed off in both modes at every corner, and the
 # project's own checks follow. The parts run side by side and each leaves its status in
 # build/signoff/status: the tile's sign-off and leakage recovery while the top is built, then the
-# top's sign-off and the project's checks, and last the top's leakage recovery. Each recovery
-# reads its level's sign-off extraction, so it is built after that run and signed off on its own.
+# top's sign-off, and last the project's checks beside the top's leakage recovery. The top's
+# sign-off reads the tile's report for its levels check and the tiles' power, and the project's
+# checks read both levels' sign-off netlists and extraction, so neither starts before the runs
+# that it reads have ended (in run R31 the top's sign-off ran beside a second tile run and read no
+# tile power). Each recovery reads its level's sign-off extraction, so it is built after that run
+# and signed off on its own.
 # A miss of a project check that stands in signoff/pending under its key (the target's name with
 # underscores) is reported and the run goes on.
 # The top's DRC runs one window a job and ended its sign-off 100 minutes in at -j 4 (run R16),
@@ -98,13 +102,13 @@ signoff-tile: tile-final
 	$(call project_checks,tile-eco-vt); \
 	echo $$status > $(SIGNOFF_STATUS)/tile
 
-signoff-top: top-final
+signoff-top: top-final signoff-tile
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
 	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_top || status=1; \
 	echo $$status > $(SIGNOFF_STATUS)/top
 
-signoff-checks: top-final
+signoff-checks: top-final signoff-top
 	mkdir -p $(SIGNOFF_STATUS)
 	status=0; \
 	$(call project_checks,$(PROJECT_CHECKS)); \
