@@ -9,11 +9,9 @@ between the rows. It is hardened in ASAP7 for 943 ps (1.06 GHz) at SS. These not
 that places 32 copies of it. The Zinder-VMU interface (ports, registers, behaviour) and the
 Zinder-VMU specification (floorplan, clocks, power) remain the reference.
 
-The unit is not signed off yet. The last full run, R22 (``make signoff`` from a clean clone,
-restarted at commit 29042c0 after the top's placement), closed timing in both modes at all corners
-and passed DRC and LVS at both levels. The two misses that R18 left in the sign-off of the top are
-gone, but the flat clock skew is over its limit, and the recovered top was built only afterwards on
-the closed top of R22 (R28). Section Open items lists what remains. Each measured figure below
+Release 1.0 is commit 537918a, signed off by run R31 (``make signoff`` from a fresh clone with an
+empty build folder, under the release bars). Both levels, closed and recovered, gave SIGNOFF PASS,
+and every project check passed. Section Open items lists what stands. Each measured figure below
 names the run that made it, and the limits are the specification's.
 
 Outline and pins
@@ -46,7 +44,8 @@ the south edge, and no operand or result wire leaves its column. North and south
 spread evenly over those M7 tracks above their column that keep 0.6 um from the via stacks of the
 grid. Their exact x positions therefore follow the grid and can move from run to run. West pins
 are 0.4 x 0.032 um on M6 at a pitch of 0.256 um, placed so that core_clk lies on the centre line of
-the spine. The positions below are those of the R22 layout.
+the spine. The positions below were read on the R22 layout, and R31 placed every pin and cell as
+R22 did.
 
 .. csv-table:: Operand and result pins by column
    :header: "Column", "Lanes", "op_data bits", "x (um)", "res_data bits", "x (um)", "Run"
@@ -100,34 +99,38 @@ late. Its mean arrival is the reference of the port budgets (section Port timing
 .. csv-table:: core_clk and fab_clk arrival (ps)
    :header: "Measure", "Mode", "Corner", "Registers", "Min", "Mean", "Max", "Spread", "Run"
 
-   "Flat, core_clk, late and derated", func, SS, "33,148", 479.5, 523.3, 583.3, 103.8, R22
-   "Sign-off, core_clk, top registers", "func, shift", SS, "6,824", 445.7, 477.7, 559.2, 113.5, R22
-   "Sign-off, core_clk, top registers", "func, shift", TT, "6,824", 343.1, 368.5, 436.3, 93.3, R22
-   "Sign-off, core_clk, top registers", "func, shift", FF, "6,824", 284.1, 306.7, 367.3, 83.1, R22
-   "Sign-off, fab_clk", "func, shift", SS, 177, 117.4, 130.0, 139.3, 21.9, R22
-   "Sign-off, fab_clk", "func, shift", TT, 177, 85.2, 94.9, 102.2, 17.0, R22
-   "Sign-off, fab_clk", "func, shift", FF, 177, 67.3, 75.5, 81.9, 14.6, R22
-   "Tile sign-off, tile pin to tile flip-flops", "func, shift", SS, "1,645", 155.6, 168.0, 178.1, 22.5, R22
-   "Tile sign-off, tile pin to tile flip-flops", "func, shift", TT, "1,645", 113.1, 122.3, 130.1, 16.9, R22
-   "Tile sign-off, tile pin to tile flip-flops", "func, shift", FF, "1,645", 89.7, 97.6, 104.3, 14.6, R22
+   "Flat, core_clk, late and derated", func, SS, "33,148", 499.1, 533.2, 575.0, 75.9, R31
+   "Sign-off, core_clk, top registers", "func, shift", SS, "6,824", 467.9, 488.6, 559.5, 91.6, R31
+   "Sign-off, core_clk, top registers", "func, shift", TT, "6,824", 356.7, 375.1, 436.6, 79.9, R31
+   "Sign-off, core_clk, top registers", "func, shift", FF, "6,824", 292.7, 310.8, 367.6, 74.9, R31
+   "Sign-off, fab_clk", "func, shift", SS, 177, 117.4, 130.0, 139.3, 21.9, R31
+   "Sign-off, fab_clk", "func, shift", TT, 177, 85.2, 94.9, 102.2, 17.0, R31
+   "Sign-off, fab_clk", "func, shift", FF, 177, 67.3, 75.5, 81.9, 14.6, R31
+   "Tile sign-off, tile pin to tile flip-flops", "func, shift", SS, "1,645", 155.6, 168.0, 178.1, 22.5, "R22, R31"
+   "Tile sign-off, tile pin to tile flip-flops", "func, shift", TT, "1,645", 113.1, 122.3, 130.1, 16.9, "R22, R31"
+   "Tile sign-off, tile pin to tile flip-flops", "func, shift", FF, "1,645", 89.7, 97.6, 104.3, 14.6, "R22, R31"
 
 The flat count is 16 tiles of 1,645 flip-flops, 6,808 top flip-flops, 16 lockup latches and the 4
 SRAM clock pins. The sign-off spread of the top includes the lockup latches, which is why it
 exceeds the flat one.
 
-The flat skew of R22 misses its limit by 3.8 ps. The west half of the H-tree took more wire than
-in R18 (clk_half_0_net 18.4 fF against 9.2 fF), so the flip-flops of tiles 0 to 3 are clocked about
-49 ps later than in R18 and set the late end at 583.3 ps. The early end is the issue register of
-lane 15 at 479.5 ps. R22 did not measure flat insertion and skew at TT or FF, in the shift mode or
-for fab_clk, and no clock figure of the recovered top has been reported yet (section Open items).
+The H-tree is routed with the signals, so its two halves can come out of the detailed route with
+different wire. The closure stage therefore balances the routed tree on flat timing at SS by
+swapping top clock buffers to another Vt, which keeps every wire. In R31 it set clk_half_1 and
+clk_quarter_1 to RVT and clk_pair_0 to SLVT, which took the skew from 103.8 to 75.9 ps and the
+insertion from 583.3 to 575.0 ps (run record Clock balance on the routed top). The late end is
+now bank 0's SRAM clock pin and the early end the registers of tiles 4 and 5 at 499.1 ps. R31 did
+not measure flat insertion and skew at TT or FF, in the shift mode or for fab_clk. The recovery
+keeps the clock tree's cells, so the recovered top has the closed top's tree.
 
 .. csv-table:: Other clock figures
    :header: "Figure", "Limit", "Measured", "Run"
 
-   "Port registers, furthest from the mean, core_clk (2,618 registers)", "47.15 ps", "46.1 ps at SS, 42.7 ps at TT, 40.8 ps at FF", R22
-   "Port registers, furthest from the mean, fab_clk (162 registers)", "100 ps", "12.5 ps at SS, 9.7 ps at TT, 8.3 ps at FF", R22
-   "Clock-pin slew at TT, top", "60 ps", "49.1 ps, 0 of 7,001 pins over", R22
-   "Clock-pin slew at TT, tile", "60 ps", "36.8 ps", R22
+   "Port registers, furthest from the mean, core_clk (2,618 registers)", "47.15 ps", "35.4 ps at SS, 36.4 ps at TT, 37.0 ps at FF", R31
+   "Port registers, furthest from the mean, fab_clk (162 registers)", "100 ps", "12.5 ps at SS, 9.7 ps at TT, 8.3 ps at FF", R31
+   "Clock-pin slew at TT, top", "60 ps", "49.1 ps, 0 of 7,001 pins over", R31
+   "Clock-pin slew at SS, top (no limit)", "none", "63.1 ps, 11 register pins over 60 ps", R31
+   "Clock-pin slew at TT, tile", "60 ps", "36.8 ps", R31
 
 Balancing the neighbours
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -137,8 +140,8 @@ A neighbour whose interface registers are clocked at that arrival sees the budge
 timing as they stand. When the chip's tree is built, the core_clk pin of each copy should therefore
 carry a pin insertion delay equal to the sign-off mean of the corner being balanced (table above),
 and fab_clk likewise. The tree builder then balances the neighbours to the registers of the unit
-instead of to its pin. The registers on port paths lie within 46.1 ps of that mean at SS (table
-above), 1.1 ps inside their limit. The furthest is bit 24 of the output register of lane 1, which
+instead of to its pin. The registers on port paths lie within 35.4 ps of that mean at SS (table
+above), 11.8 ps inside their limit. The furthest is bit 24 of the output register of lane 1, which
 is clocked late.
 
 A neighbour clocked at an offset d from the mean moves the budgets by d:
@@ -150,7 +153,7 @@ d later than the mean           d less for setup, d more for hold  d more for se
 d earlier than the mean         d more for setup, d less for hold  d less for setup, d more for hold
 =============================== ================================== ==================================
 
-The inputs keep as little as 11.7 ps of hold margin at FF (section Port timing). A neighbour that
+The inputs keep as little as 9.7 ps of hold margin at FF (section Port timing). A neighbour that
 launches earlier than the mean must add the difference to the delay of its path. The 100 ps skew
 limit covers the inside of one copy. Skew between copies, and between a copy and its neighbours,
 is left to the chip.
@@ -189,28 +192,28 @@ budgets there only so that no path is left open.
 .. csv-table:: Worst slack at the ports, func mode (ps)
    :header: "Ports", "Setup at SS", "Hold at FF", "Run"
 
-   "op_data", "+107.6", "+15.0", R22
-   "op_cmd, op_valid", "+54.8", "+41.1", R22
-   "res_ready", "+51.8", "+42.8", R22
-   "AHB-Lite inputs, fab_rst_n", "+326.5", "+11.8", R22
-   "scan_in[1] to scan_in[15]", "+74.5", "+11.7", R22
-   "scan_in[0]", "+1,411.0", "+32.2", R22
-   "res_data", "+222.4", "+39.6", R22
-   "res_valid, op_ready", "+279.3", "+78.8", R22
-   "AHB-Lite outputs", "+833.1", "+38.0", R22
-   "core_rst_n (max delay)", "+897.5", "n/a", R22
+   "op_data", "+97.8", "+9.7", R31
+   "op_cmd, op_valid", "+44.6", "+44.9", R31
+   "res_ready", "+45.4", "+46.6", R31
+   "AHB-Lite inputs, fab_rst_n", "+326.5", "+11.8", R31
+   "scan_in[1] to scan_in[15]", "+86.0", "+15.5", R31
+   "scan_in[0]", "+1,411.0", "+32.2", R31
+   "res_data", "+232.5", "+43.7", R31
+   "res_valid, op_ready", "+289.5", "+75.0", R31
+   "AHB-Lite outputs", "+833.1", "+38.0", R31
+   "core_rst_n (max delay)", "+897.5", "n/a", R31
 
 .. csv-table:: Worst slack over all paths (ps)
    :header: "Analysis", "Mode", "Setup at SS", "Setup at TT", "Setup at FF", "Hold at SS", "Hold at TT", "Hold at FF", "Run"
 
-   "Sign-off, top", func, "+51.8", "+142.3", "+188.0", "+15.5", "+9.4", "+0.2", R22
-   "Sign-off, top", shift, "+659.2", "+737.8", "+777.0", "+15.5", "+9.4", "+0.2", R22
-   "Flat, both levels", func, "+39.5", "not run", "not run", "not run", "not run", "+0.2", R22
-   "Flat, both levels", shift, "+659.2", "not run", "not run", "not run", "not run", "+0.2", R22
-   "Sign-off, tile", func, "+88.6", "+232.1", "+293.2", "+32.6", "+16.3", "+6.2", R22
+   "Sign-off, top", func, "+44.6", "+147.7", "+191.5", "+13.2", "+8.8", "+0.1", R31
+   "Sign-off, top", shift, "+659.2", "+737.8", "+777.0", "+13.2", "+8.8", "+0.1", R31
+   "Flat, both levels", func, "+36.5", "not run", "not run", "not run", "not run", "+0.1", R31
+   "Flat, both levels", shift, "+659.2", "not run", "not run", "not run", "not run", "+0.1", R31
+   "Sign-off, tile", func, "+88.6", "+232.1", "+293.2", "+32.6", "+16.3", "+6.2", R31
 
-The worst setup path of the top in the func mode runs from res_ready to the clock gate of the
-result read pointer in lane 12. The worst hold path is a scan link inside the top, from mod_we[2]
+The worst setup path of the top in the func mode runs from op_valid to the clock gate of a skid
+entry in lane 5. The worst hold path is a scan link inside the top, from mod_we[2]
 of bank 3 to the tile_in_valid flip-flop of lane 14, and it is also the worst hold path of the flat
 analysis. In the shift mode the port hold slacks are those of the func mode.
 
@@ -300,7 +303,7 @@ accepted before it may use either.
 Wait states before OKAY                        Limit              Measured             Run
 ============================================== ================== ==================== ====
 TABLE_Q write, ID or STATUS read               0                  not measured alone
-TABLE_MU write, table read, ERROR, CONTROL     14 (28 ns)         11 (bench maximum)   R22
+TABLE_MU write, table read, ERROR, CONTROL     14 (28 ns)         11 (bench maximum)   R31
 ============================================== ================== ==================== ====
 
 Power
@@ -336,11 +339,11 @@ from the bumps. The drop in the chip's grid above the pads is outside both share
 .. csv-table:: Static drop and power
    :header: "Level and variant", "Drop on VDD", "Drop on VSS", "Power at TT (workload)", "Run"
 
-   "Tile, closed", "0.16% (1.15 mV)", "0.16% (1.12 mV)", "4.952 mW", R22
-   "Tile, recovered", "0.16% (1.13 mV)", "0.16% (1.11 mV)", "4.689 mW", R22
-   "Top, closed", "1.78% (12.5 mV, at lane 15)", "1.31% (9.14 mV, at lane 13)", "116.8 mW", R22
-   "Top, recovered", "not signed off yet", "not signed off yet", "not signed off yet", R28
-   "32 copies of the closed top", "", "", "3.74 W (32 x 116.8 mW)", R22
+   "Tile, closed", "0.16% (1.15 mV)", "0.16% (1.12 mV)", "4.952 mW", R31
+   "Tile, recovered", "0.16% (1.13 mV)", "0.16% (1.11 mV)", "4.689 mW", R31
+   "Top, closed", "1.78% (12.5 mV, at lane 15)", "1.31% (9.14 mV, at lane 13)", "116.8 mW", R31
+   "Top, recovered", "1.69% (11.9 mV, at lane 15)", "1.24% (8.68 mV, at lane 13)", "112.4 mW", R31
+   "32 copies of the closed top", "", "", "3.74 W (32 x 116.8 mW)", R31
 
 The top's power counts each tile at the figure of the tile run and each SRAM at 3 mW on top of
 its Liberty figure. The activity comes from a simulation without cell delays, which leaves glitch
@@ -371,11 +374,11 @@ Shift is timed at 10 ns on both clocks, and the tester gets 3.0 ns of the cycle 
 .. csv-table:: Chains
    :header: "Chains", "Top flip-flops", "Tile flip-flops", "Length", "Polarity", "Run"
 
-   "0", "173 on fab_clk, then 263 on core_clk", "1,645", "2,081", inverting, R22
-   "1, 2, 4 to 10, 12 to 15", 436, "1,645", "2,081", inverting, R22
-   "3, 11", 437, "1,645", "2,082", non-inverting, R22
+   "0", "173 on fab_clk, then 263 on core_clk", "1,645", "2,081", inverting, R31
+   "1, 2, 4 to 10, 12 to 15", 436, "1,645", "2,081", inverting, R31
+   "3, 11", 437, "1,645", "2,082", non-inverting, R31
 
-The shift test on the routed netlists of R22 passed on all 16 chains, with each register started
+The shift test on the routed netlists of R31 passed on all 16 chains, with each register started
 from a random value. Capture (scan_mode 1, scan_en 0) has no timing mode in sign-off or in flat
 timing.
 
@@ -429,10 +432,11 @@ A parent level uses the LEF and Liberty of the top as follows:
   views and the SRAMs through their typical view.
 * The views hold the func mode alone. Shift timing at the chip needs the netlists and SPEF files.
 
-``make handoff`` has not run on a closed top yet, R22's included. The top's views were written in
-scratch on R18's closed top, each corner in about a minute: the LEF is 515.928 x 193.48 um with
-1,050 pins on the north edge and 514 on the south edge on M7 and 126 on the west edge on M6, and
-the fast view has fast delays (res_data[0] clock to output 611.0 ps at SS, 384.5 ps at FF).
+``make handoff`` ran on R31's databases, after its sign-off, at commit 537918a, and wrote all four
+folders with eleven files each. The recovered top's views differ from the closed top's by at
+most 0.44 ps in any arc (checked on R22's databases, which R31 repeated), and its abstract is the
+same. The LEF is 515.928 x 193.48 um with 1,050 pins on the north edge and 514 on the south edge
+on M7 and 126 on the west edge on M6.
 
 Threshold voltage and idle power
 --------------------------------
@@ -445,31 +449,39 @@ At the top it counts the cells of the top alone, not the tiles or the SRAMs.
 .. csv-table:: Cell flavours at the end of each flow
    :header: "Level and variant", "Cells", "LVT", "RVT", "SLVT", "Run"
 
-   "Tile, closed", "15,243", 98.4%, 1.6%, 0.0%, R22
-   "Tile, recovered", "15,243", 14.0%, 86.0%, 0.0%, R22
-   "Top, closed", "26,772", 65.4%, 33.5%, 1.1%, R22
-   "Top, recovered", "26,772", 29.3%, 69.7%, 1.0%, R28
+   "Tile, closed", "15,243", "15,004 (98.4%)", "239 (1.6%)", "0 (0.0%)", R31
+   "Tile, recovered", "15,243", "2,128 (14.0%)", "13,115 (86.0%)", "0 (0.0%)", R31
+   "Top, closed", "26,772", "17,502 (65.4%)", "8,971 (33.5%)", "299 (1.1%)", R31
+   "Top, recovered", "26,772", "7,836 (29.3%)", "18,663 (69.7%)", "273 (1.0%)", R31
 
 .. csv-table:: Idle power against full load, standard cells, workload at TT
    :header: "Level and variant", "Full load", "Idle", "Share", "Run"
 
-   "Tile, closed", "10.040 mW", "0.084 mW", 0.84%, R22
-   "Tile, recovered", "9.533 mW", "0.064 mW", 0.67%, R28
-   "Top, closed (cells of the top)", "22.305 mW", "3.065 mW", 13.74%, R22
-   "Top, recovered (cells of the top)", "21.875 mW", "3.040 mW", 13.90%, R28
+   "Tile, closed", "10.040 mW", "0.084 mW", 0.84%, R31
+   "Tile, recovered", "9.533 mW", "0.064 mW", 0.67%, R31
+   "Top, closed (cells of the top)", "22.306 mW", "3.065 mW", 13.74%, R31
+   "Top, recovered (cells of the top)", "21.875 mW", "3.040 mW", 13.90%, R31
 
 Full load is the workload's load window (2,810.9 to 5,772.2 ns) and idle its idle window
 (5,819.4 to 6,197.0 ns), with clocks running and no valid operands. The recovered tile's figures
 come from the recovered top's check, which times the recovered tile inside it.
 
-.. csv-table:: Leakage of the top's own cells before and after recovery
-   :header: "Corner", "Closed", "Recovered", "Run"
+.. csv-table:: Leakage of each level's own standard cells (``make leakage``)
+   :header: "Level", "Corner", "Closed", "Recovered", "Saved", "Run"
 
-   SS, "927.6 uW", "782.4 uW", R28
-   FF, "539.5 uW", "531.1 uW", R28
+   Tile, SS, "167.73 uW", "56.84 uW", 66%, R31
+   Tile, TT, "17.21 uW", "5.21 uW", 70%, R31
+   Tile, FF, "9.33 uW", "3.41 uW", 63%, R31
+   Top, SS, "407.70 uW", "266.28 uW", 35%, R31
+   Top, TT, "42.96 uW", "27.31 uW", 36%, R31
+   Top, FF, "23.81 uW", "15.47 uW", 35%, R31
+   "Unit (16 tiles and the top), SS", "", "3,091.4 uW", "1,175.7 uW", 62%, R31
 
-The recovery reads leakage at SS and FF only, so no TT figure is given. R28 is the recovery
-rebuilt on R22's closed top after R22's own recovery stopped at a missing constraints file.
+The figures are the Liberty leakage of each cell in its default state, one corner a session, on
+the routed databases. The SRAM model's 128.9 uW a bank (the same at every corner) and the tiles
+inside the top are left out. The FF corner of the library leaks less than TT. The recovery's own
+log counts the SRAMs in: 927.8 to 782.4 uW at SS for the top, which earlier versions of these
+notes gave as the top's own cells.
 
 Figures that rest on the SRAM model
 -----------------------------------
@@ -481,13 +493,13 @@ used elsewhere. The figures below are therefore estimates.
 .. csv-table:: Estimates
    :header: "Figure", "Value", "Run"
 
-   "Setup into the SRAM pins at SS (from the bank command register)", "+436.9 ps", R22
-   "Setup from the SRAM read data at SS (into the bank read register)", "+542.7 ps", R22
-   "Hold into the SRAM pins at FF", "+3.9 ps", R22
-   "Hold from the SRAM read data at FF", "+160.7 ps", R22
-   "SRAM minimum clock period, slack at all corners", "+786 ps", R22
-   "Power of the unit at TT, each SRAM counted as 3 mW", "116.8 mW", R22
-   "Static drop of the top, from the same power", "1.78% on VDD, 1.31% on VSS", R22
+   "Setup into the SRAM pins at SS (from the bank command register)", "+436.9 ps", R31
+   "Setup from the SRAM read data at SS (into the bank read register)", "+542.6 ps", R31
+   "Hold into the SRAM pins at FF", "+3.9 ps", R31
+   "Hold from the SRAM read data at FF", "+160.7 ps", R31
+   "SRAM minimum clock period, slack at all corners", "+786 ps", R31
+   "Power of the unit at TT, each SRAM counted as 3 mW", "116.8 mW", R31
+   "Static drop of the top, from the same power", "1.78% on VDD, 1.31% on VSS", R31
 
 The timing views of the top will carry the same typical SRAM arcs at all three corners. DRC and LVS
 of the top took each SRAM as its LEF pins, and the scan shift and four-state checks simulated a
@@ -496,24 +508,19 @@ behavioural model of it.
 Open items
 ----------
 
-The items below stand as of R22. Both levels met timing at all corners in R22, and its top
-sign-off failed only on the pending rows of R18's two misses, which no longer failed there and have
-since been removed.
+The items below stand at release 1.0 (R31). None of them is a miss of a limit.
 
 .. csv-table::
    :header: "Item", "State", "Run"
 
-   "Flat clock skew", "103.8 ps at SS against 100 ps, with insertion at 583.3 ps against 595 ps. The trunk and the west half of the H-tree are routed with the signals and took more wire than in R18 (clk_half_0_net 18.4 fF against 9.2 fF), so tiles 0 to 3 came about 49 ps later. The leaf-group pad raised the early end to 479.5 ps (457.6 ps in R18) as intended", R22
-   "Release", "Not declared. No sign-off report of R22 marks a release", R22
-   "Hand-off views of the top", "make handoff and make top-views have not run on R22's databases. The only views of the top were written in scratch on R18's closed top", "R18, R22"
-   "Recovered top", "R22's recovery swapped the cells and then stopped at a missing constraints file, so its sign-off did not run. R28 rebuilt it on R22's closed top (RVT 69.7%, idle 13.90%). Its sign-off has not reported yet", "R22, R28"
-   "Second sign-off of the closed top", "Run again on R22's databases without the pending rows. It has not reported yet", R27
-   "Flat clock at TT and FF, in the shift mode and for fab_clk", "Not measured", R22
-   "Capture mode (scan_mode 1, scan_en 0)", "No timing mode", R22
-   "DRC of the top", "The sign-off deck ran on 208 of the 1,040 windows of the die and found no error there", R22
-   "LVS", "ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the cell pins, no device was extracted, and the SRAMs were taken as their LEF pins", R22
-   "Antenna", "Not checked, because the kit has no antenna rules", R22
-   "Equivalence", "Compared with scan_en, scan_mode and the scan_in of the tiles held at 0. scan_out was not compared", R22
-   "Clock-domain crossings", "Checked by structure in the func mode. The shift mode was not searched", R22
-   "SRAM timing, power and drop", "Estimates from the typical-only model (section Figures that rest on the SRAM model)", R22
-   "Accumulate loop of the tile (stage T12)", "About 744 ps of logic against the plan's 650 ps (R3). The tile meets setup with +88.6 ps (R22)", "R3, R22"
+   "Hold margin of the top", "+0.1 ps at FF on a scan link from bank 3's wrapper into lane 14's slice, in sign-off and in flat timing. It passes, with no margin left", R31
+   "Clock-pin slew at SS", "63.1 ps at 11 register clock pins of lane 1's result buffer. Sign-off's limit of 60 ps is at TT (worst 49.1 ps), and no limit is set at SS", R31
+   "Flat clock at TT and FF, in the shift mode and for fab_clk", "Not measured", R31
+   "Capture mode (scan_mode 1, scan_en 0)", "No timing mode", R31
+   "DRC of the top", "The sign-off deck ran on 208 of the 1,040 windows of the die and found no error there", R31
+   "LVS", "ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the cell pins, no device was extracted, and the SRAMs were taken as their LEF pins", R31
+   "Antenna", "Not checked, because the kit has no antenna rules", R31
+   "Equivalence", "Compared with scan_en, scan_mode and the scan_in of the tiles held at 0. scan_out was not compared", R31
+   "Clock-domain crossings", "Checked by structure in the func mode. The shift mode was not searched", R31
+   "SRAM timing, power and drop", "Estimates from the typical-only model (section Figures that rest on the SRAM model)", R31
+   "Accumulate loop of the tile (stage T12)", "About 744 ps of logic against the plan's 650 ps (R3). The tile meets setup with +88.6 ps", "R3, R31"

@@ -61,11 +61,11 @@ vmu_top,core_area_um2,98972.1
 vmu_top,die_area_um2,99821.7
 vmu_top,excepted_endpoints,464
 vmu_top,exceptions,16
-vmu_top,hold_slack_ns,0.000243
+vmu_top,hold_slack_ns,0.0001
 vmu_top,max_delays_ns,0.943
 vmu_top,period_ns,0.943
 vmu_top,power_mw,116.827
-vmu_top,setup_slack_ns,0.051827
+vmu_top,setup_slack_ns,0.044618
 vmu_top,synth_cells,17772
 vmu_top,timed_endpoints,34590
 vmu_top,wire_length_um,421643
@@ -89,7 +89,7 @@ vmu_top_eco,hold_slack_ns,0.003929
 vmu_top_eco,max_delays_ns,0.943
 vmu_top_eco,period_ns,0.943
 vmu_top_eco,power_mw,112.371
-vmu_top_eco,setup_slack_ns,0.04924
+vmu_top_eco,setup_slack_ns,0.041931
 vmu_top_eco,synth_cells,17772
 vmu_top_eco,timed_endpoints,34590
 vmu_top_eco,wire_length_um,421643
