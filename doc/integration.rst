@@ -395,7 +395,7 @@ it. The closed variant is a level as routed and closed. The recovered variant is
 after its leakage recovery, which swaps cells to RVT in place and keeps the clock tree, the cells
 between the data ports and the first or last registers, the placement and the wiring. The trees of
 scan_en and scan_mode are swapped too, so the recovered tile's views differ from the closed ones
-on those pins (scan_en setup at SS 176.1 ps closed, 256.8 ps recovered, on R22's tile). The
+on those pins (scan_en setup at SS 176.1 ps closed, 256.8 ps recovered, R31). The
 recovered top holds the recovered tile in all sixteen slots and is timed with its views.
 
 .. csv-table:: Files in each folder
@@ -434,7 +434,7 @@ A parent level uses the LEF and Liberty of the top as follows:
 
 ``make handoff`` ran on R31's databases, after its sign-off, at commit 537918a, and wrote all four
 folders with eleven files each. The recovered top's views differ from the closed top's by at
-most 0.44 ps in any arc (checked on R22's databases, which R31 repeated), and its abstract is the
+most 0.44 ps in any arc (R31), and its abstract is the
 same. The LEF is 515.928 x 193.48 um with 1,050 pins on the north edge and 514 on the south edge
 on M7 and 126 on the west edge on M6.
 
