@@ -9,10 +9,12 @@ between the rows. It is hardened in ASAP7 for 943 ps (1.06 GHz) at SS. These not
 that places 32 copies of it. The Zinder-VMU interface (ports, registers, behaviour) and the
 Zinder-VMU specification (floorplan, clocks, power) remain the reference.
 
-Release 1.0 is commit 537918a, signed off by run R31 (``make signoff`` from a fresh clone with an
-empty build folder, under the release bars). Both levels, closed and recovered, gave SIGNOFF PASS,
-and every project check passed. Section Open items lists what stands. Each measured figure below
-names the run that made it, and the limits are the specification's.
+Release 1.0 is commit e896528, signed off by run R33 (one ``make signoff`` from a fresh clone with
+an empty build folder, under the release bars). Both levels, closed and recovered, gave SIGNOFF
+PASS, and every project check passed. Section Open items lists what stands. Each measured figure
+below names the run that made it, and the limits are the specification's. Most figures name R31,
+the full run before R33, on the same flow; R33 gave every figure of the four sign-off reports and
+of the project's checks again unchanged (only the RTL simulation's run time differs).
 
 Outline and pins
 ----------------
@@ -412,7 +414,11 @@ The GDS of the top includes the layout of its tiles (closed tiles in the closed 
 tiles in the recovered top) but no SRAM layout, because ``fakeram_256x64`` comes as an abstract
 alone. The netlist of the top is hierarchical, and flat timing needs the netlists and SPEF files
 of both levels. The SPEF files are sign-off's extraction at each corner, so ``make handoff`` must
-follow ``make signoff`` on the same databases. The constraints take the mean clock arrival from a Tcl procedure that ships with the
+follow ``make signoff`` on the same databases. In R31 and R33 the three SPEF files of each folder
+have the same checksum: sign-off's extraction wrote the same resistance and capacitance at SS, TT
+and FF, so the corners differ in the cells' Liberty alone. Between R31 and R33, the GDS files
+differ only in their date records and the SPEF files only in their ``*DATE`` line (compared
+record by record and line by line). The constraints take the mean clock arrival from a Tcl procedure that ships with the
 sign-off tool (``at_mean_arrival``). A chip that reads them needs that procedure, or it replaces
 the reference with the mean arrivals of section Clocks.
 
@@ -432,8 +438,9 @@ A parent level uses the LEF and Liberty of the top as follows:
   views and the SRAMs through their typical view.
 * The views hold the func mode alone. Shift timing at the chip needs the netlists and SPEF files.
 
-``make handoff`` ran on R31's databases, after its sign-off, at commit 537918a, and wrote all four
-folders with eleven files each. The recovered top's views differ from the closed top's by at
+``make handoff`` ran on R33's databases, after its sign-off, at commit e896528, and wrote all four
+folders with eleven files each (it had run on R31's databases at commit 537918a before). The
+recovered top's views differ from the closed top's by at
 most 0.44 ps in any arc (R31), and its abstract is the
 same. The LEF is 515.928 x 193.48 um with 1,050 pins on the north edge and 514 on the south edge
 on M7 and 126 on the west edge on M6.
@@ -508,7 +515,8 @@ behavioural model of it.
 Open items
 ----------
 
-The items below stand at release 1.0 (R31). None of them is a miss of a limit.
+The items below stand at release 1.0 (R31; R33 found each of them again unchanged). None of them
+is a miss of a limit.
 
 .. csv-table::
    :header: "Item", "State", "Run"

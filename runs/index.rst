@@ -40,3 +40,4 @@ repository that the run used.
    R30, top, "global route (scratch) from R22's tree with the HB cells freed in the stage's hook", "559e48a with that hook change (not kept)", n/a, n/a, "+5.0 (flow)", 0, n/a, "2,453 BUFx2 hold buffers, as in R22", Third full sign-off run from a clean checkout
    R32, top, "clock balance, closure ECO and sign-off timing (scratch) on R22's routed top", 04e72c4 (closure scripts), "+44.6 (sign-off SS)", 0, "+0.1 (sign-off FF)", n/a, "0 (router)", "3 Vt swaps, flat skew 103.8 to 75.9 ps", Clock balance on the routed top
    R31, both, "make signoff in two halves from a fresh clone (top-route, then make signoff with --release); the top's sign-off again after a race with the tile's; hand-off", "e386d52, then 537918a (make signoff, release 1.0)", "tile +88.6, top +44.6 (sign-off SS)", 0, "tile +6.2, top +0.1 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, flat skew 75.9 ps", Fourth full sign-off run from a clean checkout
+   R33, both, "make signoff in one piece from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release), then make handoff", "e896528 (release 1.0)", "tile +88.6, top +44.6 (sign-off SS)", 0, "tile +6.2, top +0.1 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, every figure equal to R31's", Fifth full sign-off run from a clean checkout

@@ -7,72 +7,69 @@ lane takes its own modulus from a 1,024-entry table in four SRAMs, which softwar
 `vmu_tile`, one lane, placed 16 times, and `vmu_top`, which holds the tiles, the SRAMs and the
 shared control.
 
-![vmu_top after routing: tiles grey, SRAMs blue, cells green, clock buffers orange, clock trunk and taps red (run R31, closed variant)](runs/top_layout.png)
+![vmu_top after routing: tiles grey, SRAMs blue, cells green, clock buffers orange, clock trunk and taps red (runs R31 and R33, closed variant; the two images are identical)](runs/top_layout.png)
 
-**Release 1.0** is commit 537918a, signed off by run R31 (run record Fourth full sign-off run
-from a clean checkout). R31 built both levels from an empty `build/` and gave SIGNOFF PASS under
-the release bars (`signoff run --release`) for `vmu_tile`, `vmu_tile_eco`, `vmu_top` and
-`vmu_top_eco`, and every project check passed. The later commits hold the README, the run
-records, the integration notes, the record of R31's slack figures, and the order of the sign-off
-parts in `make signoff` (commit 433110c, see Release 1.0). None of them changes a stage's inputs.
+**Release 1.0** is commit e896528, signed off by run R33 (run record Fifth full sign-off run
+from a clean checkout). R33 ran one `make -j 2 signoff SIGNOFF_ARGS=--release` in a fresh clone of
+that commit with an empty `build/` and gave SIGNOFF PASS under the release bars (`signoff run
+--release`) for `vmu_tile`, `vmu_tile_eco`, `vmu_top` and `vmu_top_eco`; every project check
+passed and `signoff/pending` is empty. The later commits hold only the README, the run records and
+the integration notes, and change no stage's inputs.
 
 ## Release 1.0
 
 | Item | Value |
 |---|---|
-| Commit | 537918a (flow and checks); 433110c adds the order of the sign-off parts in `make signoff` |
-| Run | R31, in a fresh clone from an empty `build/`: `make -j 2 signoff-tile top-route` at e386d52, then `make signoff SIGNOFF_ARGS=--release` at 537918a, with the top's stages up to the route kept by their content stamps (the same hashes at both commits), then the top's sign-off again with `--release` |
-| Verdicts | SIGNOFF PASS with `--release`: `vmu_tile` (27 passed), `vmu_tile_eco` (28), `vmu_top` (29, second run), `vmu_top_eco` (30) |
+| Commit | e896528 (flow and checks as at 537918a, with the order of the sign-off parts of 433110c) |
+| Run | R33: `make -j 2 signoff SIGNOFF_ARGS=--release` in a fresh clone from an empty `build/`, one invocation, 14:35 to 19:39 (5 h 04 min), exit code 0 |
+| Verdicts | SIGNOFF PASS with `--release`: `vmu_tile` (27 passed), `vmu_tile_eco` (28), `vmu_top` (29), `vmu_top_eco` (30) |
 | Project checks | scan shift through 16 chains, four-state reset check, flat timing, flat clock, utilization, channels, outline, SLVT share, idle power, RVT share of both recoveries: all pass |
-| Hand-off | `make handoff` on R31's databases (four folders of eleven files with their manifests, commit 537918a) |
+| Hand-off | `make handoff` on R33's databases (four folders of eleven files with their manifests, commit e896528) |
 | Pending | none (`signoff/pending` is empty) |
 
-The top's first release sign-off in R31 failed on two items, levels and record, because it read the
-tile's report while a second tile run was rewriting it, and so counted no tile power (37.6 mW
-against 116.8 mW). It was run again on the same databases once the tile's report stood, and
-`make signoff` now orders the two (commit 433110c). A clean `make signoff` of the release commit
-with that order is expected to give the same verdicts, since every stage repeated R22's result
-exactly, but it has not been run in one piece.
-
-After the release runs, `signoff run --only slack --record` on `vmu_top` and `vmu_top_eco` wrote
-R31's slack figures into `runs/signoff.csv` (three rows: the top's setup and hold, the recovered
-top's setup). Every row of the file now equals R31's figures to within 0.1%.
+R33 repeated R31, the previous full run, figure by figure: of the 113 to 126 figures in each of the
+four sign-off reports, only the RTL simulation's run time differs. R31 had reached the same
+verdicts in two invocations at two commits, and its top sign-off had been repeated after it read
+the tile's report while a second tile run was rewriting it; commit 433110c makes the top's
+sign-off wait for the tile's runs, and in R33 it passed at its first run. `runs/signoff.csv` holds
+R31's figures, which equal R33's; each release run compared its figures with it and passed.
 
 ## Targets and results
 
-Figures come from run R31 (commit 537918a), except where the last column names R1 (first
-synthesis, commit 344fa03). Every figure from sign-off is from a `--release` run of R31.
+Figures come from run R33 (commit e896528), except where the last column names R1 (first
+synthesis, commit 344fa03). Every figure from sign-off is from a `--release` run of R33; R31 gave
+the same figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off); recovered +84.0 ps | R31 |
-| Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off); recovered +6.1 ps | R31 |
-| Setup at SS, func (top) | no negative slack at 943 ps | +44.6 ps (sign-off, closed, every mode and corner met); +36.5 ps flat with the tiles' netlists; recovered +41.9 ps | R31 |
-| Hold, func and shift (top) | no negative slack | +0.1 ps at FF (sign-off, closed, a scan link into lane 14's slice); +0.1 ps flat at FF; recovered +3.9 ps | R31 |
-| Throughput | at least 0.98 operations per cycle | 1.0 (workload, runs of 64 with prefetch) | R31 |
+| Setup at SS, func (tile) | no negative slack at 943 ps | +88.6 ps (sign-off); recovered +84.0 ps | R33 |
+| Hold at FF, func and shift (tile) | no negative slack | +6.2 ps (sign-off); recovered +6.1 ps | R33 |
+| Setup at SS, func (top) | no negative slack at 943 ps | +44.6 ps (sign-off, closed, every mode and corner met); +36.5 ps flat with the tiles' netlists; recovered +41.9 ps | R33 |
+| Hold, func and shift (top) | no negative slack | +0.1 ps at FF (sign-off, closed, a scan link into lane 14's slice); +0.1 ps flat at FF; recovered +3.9 ps | R33 |
+| Throughput | at least 0.98 operations per cycle | 1.0 (workload, runs of 64 with prefetch) | R33 |
 | Lanes | 12 to 16 | 16 | R1 |
-| Cells, tile | about 15,400 (cell ceiling 31,000) | 15,395 synthesized, 15,243 routed | R31 |
-| Cells, unit | about 273,000 placed at LANES = 16 | 16 x 15,243 + 26,772 = 270,660 routed | R31 |
-| Cells, top's own | about 16,000 (ceiling 32,000) | 17,772 synthesized, 26,772 routed (16,991 without buffers and ties) | R31 |
-| Tile clock insertion and skew | 195 ps and 40 ps (plan) | 168.0 ps and 22.5 ps at SS (sign-off) | R31 |
-| Unit insertion and skew, derated | 595 ps and 100 ps | 575.0 ps and 75.9 ps at SS (flat, closed; 583.3 and 103.8 ps before the clock balance) | R31 |
-| Port-register skew, core_clk | 47.15 ps | 35.4 ps at SS (sign-off) | R31 |
-| Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top 1.78% on VDD and 1.31% on VSS; recovered top 1.69% and 1.24% | R31 |
-| Power at TT, workload | none | unit 116.8 mW (each SRAM as 3 mW), recovered 112.4 mW | R31 |
-| SLVT share | at most 25% at each level | tile 0% at every stage; top at most 1.1% (299 of 26,772 cells) | R31 |
-| Tile utilization | 58% | 58.50% (cells and taps over the core, `make targets`) | R31 |
-| Channels | at most 10 um | 4.992 to 5.040 um | R31 |
-| Outline | about 8:3; die at most 99,822 um2, tile at most 4,218 um2 | 515.928 x 193.48 um (99,821.7 um2), 2.6666; tile 59.616 x 70.74 um (4,217.2 um2) | R31 |
-| Slew and capacitance (sign-off) | 320 ps and 23.04 fF | top worst 291.9 ps at SS and 11.06 fF | R31 |
-| Clock-pin slew (sign-off) | 60 ps at TT | tile 36.8 ps; top 49.1 ps (63.1 ps at SS, where no limit is set) | R31 |
-| Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 (sign-off routing passes at both) | R31 |
-| DRC, sign-off deck | no class of error beyond a stock block's | tile none on 36 of 48 windows; top none on 208 of 1,040 windows | R31 |
-| Scan | 16 chains, shift through each | 16 chains of 2,081 or 2,082 flip-flops pass the shift on the routed netlists | R31 |
-| Idle standard-cell power | at most 15% of full load | tile 0.84%, top 13.74% (closed); recovered tile 0.67%, recovered top 13.90% | R31 |
-| RVT share after recovery | at least 35% at each level | tile 86.0% (13,115 of 15,243); top 69.7% (18,663 of 26,772) | R31 |
-| Leakage, standard cells at SS | none | tile 167.7 to 56.8 uW, top 407.7 to 266.3 uW by the recovery (`make leakage`) | R31 |
-| Coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | R31 |
-| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 18 of 20; tile 28 of 30 and 19 of 20 | R31 |
+| Cells, tile | about 15,400 (cell ceiling 31,000) | 15,395 synthesized, 15,243 routed | R33 |
+| Cells, unit | about 273,000 placed at LANES = 16 | 16 x 15,243 + 26,772 = 270,660 routed | R33 |
+| Cells, top's own | about 16,000 (ceiling 32,000) | 17,772 synthesized, 26,772 routed (16,991 without buffers and ties) | R33 |
+| Tile clock insertion and skew | 195 ps and 40 ps (plan) | 168.0 ps and 22.5 ps at SS (sign-off) | R33 |
+| Unit insertion and skew, derated | 595 ps and 100 ps | 575.0 ps and 75.9 ps at SS (flat, closed; 583.3 and 103.8 ps before the clock balance) | R33 |
+| Port-register skew, core_clk | 47.15 ps | 35.4 ps at SS (sign-off) | R33 |
+| Static IR drop | tile 0.5%, top 2.0% | tile 0.16%; top 1.78% on VDD and 1.31% on VSS; recovered top 1.69% and 1.24% | R33 |
+| Power at TT, workload | none | unit 116.8 mW (each SRAM as 3 mW), recovered 112.4 mW | R33 |
+| SLVT share | at most 25% at each level | tile 0% at every stage; top at most 1.1% (299 of 26,772 cells) | R33 |
+| Tile utilization | 58% | 58.50% (cells and taps over the core, `make targets`) | R33 |
+| Channels | at most 10 um | 4.992 to 5.040 um | R33 |
+| Outline | about 8:3; die at most 99,822 um2, tile at most 4,218 um2 | 515.928 x 193.48 um (99,821.7 um2), 2.6666; tile 59.616 x 70.74 um (4,217.2 um2) | R33 |
+| Slew and capacitance (sign-off) | 320 ps and 23.04 fF | top worst 291.9 ps at SS and 11.06 fF | R33 |
+| Clock-pin slew (sign-off) | 60 ps at TT | tile 36.8 ps; top 49.1 ps (63.1 ps at SS, where no limit is set) | R33 |
+| Routing layers | tile M1 to M6, top M1 to M7 | tile M2 to M6, top M2 to M7 (sign-off routing passes at both) | R33 |
+| DRC, sign-off deck | no class of error beyond a stock block's | tile none on 36 of 48 windows; top none on 208 of 1,040 windows | R33 |
+| Scan | 16 chains, shift through each | 16 chains of 2,081 or 2,082 flip-flops pass the shift on the routed netlists | R33 |
+| Idle standard-cell power | at most 15% of full load | tile 0.84%, top 13.74% (closed); recovered tile 0.67%, recovered top 13.90% | R33 |
+| RVT share after recovery | at least 35% at each level | tile 86.0% (13,115 of 15,243); top 69.7% (18,663 of 26,772) | R33 |
+| Leakage, standard cells at SS | none | tile 167.7 to 56.8 uW, top 407.7 to 266.3 uW by the recovery (`make leakage`) | R33 |
+| Coverage | 90% of lines and branches | top 100% and 100%, tile 100% and 100% | R33 |
+| Mutants | 85% of 30, 70% of 20 in control | top 29 of 30 and 18 of 20; tile 28 of 30 and 19 of 20 | R33 |
 
 ## RTL freeze
 
@@ -91,22 +88,22 @@ Closed:
   passes at both levels with 100% line and branch coverage. The three top-level and three
   tile-level mutant survivors are listed in the verification plan.
 - Constraints by level and mode, the tile flow to GDS with its own clock tree, its views one corner
-  a session, and the tile's sign-off (SIGNOFF PASS in R7, R15, R18, R22 and R31).
+  a session, and the tile's sign-off (SIGNOFF PASS in R7, R15, R18, R22, R31 and R33).
 - The tile's leakage recovery as an ECO on its closed database (`make tile-eco`), with its own
-  sign-off configuration and [frozen] table (SIGNOFF PASS in R15, R18, R22 and R31).
+  sign-off configuration and [frozen] table (SIGNOFF PASS in R15, R18, R22, R31 and R33).
 - The top flow to GDS on the planned floorplan, grid, scan plan and clock structure. The tree's
   scan shares are relinked leaf by leaf (run record Hold buffers of the top by path class), and the
   closure ECO routes only the nets that it changed (run record Closure ECO, routing only what
   changed).
 - The flat clock skew. The closure stage first balances the top's clock tree on flat timing by Vt
   swaps of top buffers, which keep every wire (run record Clock balance on the routed top). In
-  R31 it swapped three H-tree buffers and took the skew from 103.8 to 75.9 ps and the insertion
+  R31 and R33 it swapped three H-tree buffers and took the skew from 103.8 to 75.9 ps and the insertion
   from 583.3 to 575.0 ps.
 - The closed top meets setup and hold in both modes at every corner, in its own sign-off and in
-  flat timing with the tiles, and passes every check of its sign-off (R31).
-- The top's leakage recovery on the closed top, signed off under the same limits (R31), with its
+  flat timing with the tiles, and passes every check of its sign-off (R31, R33).
+- The top's leakage recovery on the closed top, signed off under the same limits (R31, R33), with its
   RVT share and idle power checked by the project's scripts.
-- The project's checks on R31's closed top: scan shift through every chain, flat timing and flat
+- The project's checks on R33's closed top: scan shift through every chain, flat timing and flat
   clock in sta, utilization, channels, outline, SLVT share, idle power and the four-state reset
   check. Each was seen to fail on a bad input.
 - Hand-off views of both variants at both levels (`make handoff`, below and in the integration
@@ -116,15 +113,13 @@ Open:
 
 - The top's worst hold slack is +0.1 ps at FF, a scan link from bank 3's wrapper into lane 14's
   slice, and flat timing reads the same. It passes, but with no margin.
-- The operand inputs take about 2,400 hold buffers at the global route (R22, R31), because the
+- The operand inputs take about 2,400 hold buffers at the global route (R22, R31, R33), because the
   tree's west half arrives late there and the clock balance comes only after the route. Routing the
   H-tree first under a spacing rule would treat that at its cause; it was not tried.
 - At SS, 11 clock pins of lane 1's result buffer see up to 63.1 ps of slew. Sign-off's 60 ps limit
   is at TT, where the worst is 49.1 ps, and no limit is set at SS.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
-- No single `make signoff` run on commit 433110c, in one piece from an empty `build/`, has been
-  made yet (above).
 
 ## Using the repository
 
@@ -134,7 +129,7 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command, run by `.ci/run` (14.4 minutes from a clean clone of commit 28918d5 with an empty HOME on this machine): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
+| `make -j3 ci` | The test command, run by `.ci/run` (19.8 minutes from a clean clone of commit e896528 with an empty HOME on this machine, beside run R33; 14.4 minutes on 28918d5 alone): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built. A miss of a check that stands in `signoff/pending` under its key lets the run go on. `SIGNOFF_ARGS=--release` holds every sign-off to the release bars |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing, GDS, the clock balance and the closure ECO, on the tile's views |
