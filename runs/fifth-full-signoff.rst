@@ -92,6 +92,12 @@ centroid 18.8 um; clock-pin slew worst 63.1 ps at SS (11 pins over 60 ps, no lim
 What stands
 -----------
 
+The run took 5 h 04 min, so a session that starts it first lands with 56 minutes of its six hours
+left, 4 minutes short of the hour asked for the full run. The top's detailed route takes 100
+minutes; after the closure, the top's sign-off (36 min), its recovery (9 min, on that sign-off's
+extraction) and the recovery's sign-off (34 min) follow one another, with the project's checks
+beside the last two.
+
 R33 changes none of the open items of R31: the top's hold margin of +0.1 ps at FF (scan link from
 bank 3's wrapper into lane 14's slice), the operand inputs' hold buffers at the global route, and
 the 63.1 ps clock-pin slew at SS where no limit is set.

@@ -118,6 +118,11 @@ Open:
   H-tree first under a spacing rule would treat that at its cause; it was not tried.
 - At SS, 11 clock pins of lane 1's result buffer see up to 63.1 ps of slew. Sign-off's 60 ps limit
   is at TT, where the worst is 49.1 ps, and no limit is set at SS.
+- Run time: R33's `make signoff` took 5 h 04 min from an empty `build/` (and `make handoff` 10 min
+  more), which leaves 56 minutes of a six-hour session, 4 minutes short of the hour asked for the
+  full run. The longest parts are the top's detailed route (100 min) and, after the closure, the
+  top's sign-off, its leakage recovery (which reads that sign-off's extraction) and the recovery's
+  sign-off, one after the other (48 min). A CI dry run ran beside R33 for 20 minutes.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
 
