@@ -122,7 +122,8 @@ Open:
   more), which leaves 56 minutes of a six-hour session, 4 minutes short of the hour asked for the
   full run. The longest parts are the top's detailed route (100 min) and, after the closure, the
   top's sign-off, its leakage recovery (which reads that sign-off's extraction) and the recovery's
-  sign-off, one after the other (48 min). A CI dry run ran beside R33 for 20 minutes.
+  sign-off, one after the other (79 min, 18:15 to 19:34). A CI dry run ran beside R33 for 20
+  minutes.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
 
