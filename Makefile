@@ -59,17 +59,19 @@ ci: model-test xprop function placed-checks early
 # Every level is built to GDS, each is signed off in both modes at every corner, and the
 # project's own checks follow. The parts run side by side and each leaves its status in
 # build/signoff/status: the tile's sign-off and leakage recovery while the top is built, then the
-# top's sign-off, and last the project's checks beside the top's leakage recovery. The top's
-# sign-off reads the tile's report for its levels check and the tiles' power, and the project's
-# checks read both levels' sign-off netlists and extraction, so neither starts before the runs
-# that it reads have ended (in run R31 the top's sign-off ran beside a second tile run and read no
-# tile power). Each recovery reads its level's sign-off extraction, so it is built after that run
-# and signed off on its own.
+# top's sign-off beside the top's leakage recovery and its sign-off, and last the project's
+# checks. The top's sign-off reads the tile's report for its levels check and the tiles' power,
+# and the project's checks read both levels' sign-off netlists and extraction, so neither starts
+# before the runs that it reads have ended (in run R31 the top's sign-off ran beside a second tile
+# run and read no tile power). The tile's recovery reads the tile's sign-off extraction, and the
+# top's reads the flow's extraction of the closed top.
 # A miss of a project check that stands in signoff/pending under its key (the target's name with
 # underscores) is reported and the run goes on.
-# The top's DRC runs one window a job and ended its sign-off 100 minutes in at -j 4 (run R16),
-# so the top's runs get most of the machine.
-SIGNOFF_JOBS ?= 12
+# The top's DRC runs one window a job (100 minutes at -j 4 in run R16, 29 at -j 12 in R33). The
+# two top runs share the machine: 8 jobs for the closed top and 6 for the recovered one, beside
+# the recovery's own 4 threads while the closed top's sign-off starts.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ECO_JOBS ?= 6
 SIGNOFF_TILE_JOBS ?= 4
 
 # A release run passes --release here, which holds each configuration to the release bars as well
@@ -114,10 +116,10 @@ signoff-checks: top-final signoff-top
 	$(call project_checks,$(PROJECT_CHECKS)); \
 	echo $$status > $(SIGNOFF_STATUS)/checks
 
-signoff-top-eco: signoff-tile signoff-top
+signoff-top-eco: signoff-tile top-final
 	status=0; \
 	$(MAKE) --no-print-directory top-eco || status=1; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/vmu_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_top_eco || status=1; \
+	signoff run -j $(SIGNOFF_ECO_JOBS) signoff/vmu_top_eco.toml $(SIGNOFF_ARGS) --out build/signoff/vmu_top_eco || status=1; \
 	$(call project_checks,top-eco-vt top-eco-idle-power); \
 	echo $$status > $(SIGNOFF_STATUS)/top_eco
 

@@ -3,8 +3,9 @@ Design review
 
 The plan was read against the requirements by reviewers who had no part in it, working concrete
 cases through it. Every fault that they could show is listed here with its fix and with the test or
-run that covers it. A second reading of the plan added the cases R2-1 to R2-4. A row whose cover is
-still open says so.
+run that covers it. A second reading of the plan added the cases R2-1 to R2-4. The routed trunk of
+the top's clock for release 1.1 changed the clock structure and had the same review, whose
+findings are RV11-1 to RV11-5. A row whose cover is still open says so.
 
 ============ ============================================= ======== ===================================== =========================================
 Finding      Failing case                                  Severity Fix                                   Covered by
@@ -57,4 +58,28 @@ R2-3         Software turns clock gating off, and the      medium   CONTROL.idle
 R2-4         q of lanes 0 to 15 is written, then mu of     medium   The staging register keeps its entry  Bench run ``test=ahb``
              lanes 0 to 15; a single staging register               number and a valid bit; a TABLE_MU
              commits lane 15's q everywhere.                        write that does not match gets ERROR.
+RV11-1       The tree stage times clock nets on the        high     The trunk is routed once the tree's   Runs R34 (trunk route and reads of
+             placement estimate's M5 model, so a routed             topology is final, and an early flat  its extraction on R33's tree) and
+             upper-layer trunk is invisible to the                  balance runs on its extraction. The   R35 (the stages from the tree on,
+             balance and the first hold repair                      hold repairs still time the trunk on  on R33's placement); the hold
+             (clk_quarter_0_net, 240 um: about 4.6 kohm             the estimate and on the global route  repairs on the extraction are open
+             estimated, 1.4 kohm routed). Routed before             of its nets, because repair_timing
+             the buffering and legalization, the trunk              did not keep to the extraction read
+             would change under them.                               over the estimate.
+RV11-2       The operand buffers are set mostly by the     medium   The 1.1 targets rest on R18's count,  Run R35 (``make top-operand-hold``);
+             locked 0 ps minimum input delay and the                and the operand guard is set from     the guard's new value is open until
+             guard, not by the trunk's detour: R18,                 the route-to-routed hold difference   the release run of 1.1
+             without the detour, still took 1,727.                  measured on the routed trunk.
+RV11-3       The worst hold path (scan link from bank 3's  high     The closure ECO repairs hold in both  Run R35 (closure ECO and sign-off
+             wrapper to lane 14's slice) lies on the                modes to 3 ps on the flow's           timing)
+             east half, which the detour hardly moved,              extraction.
+             and the closure ECO repairs hold in the
+             functional mode only, to 0 ps.
+RV11-4       The recovered top reads sign-off's SPEF of    medium   The recovery reads the flow's         Open until the release run of 1.1
+             the closed top, so the 79 minutes after the            extraction of the closed top and
+             closure run one after another.                         runs beside the closed top's
+                                                                    sign-off (8 and 6 jobs).
+RV11-5       The post-route clock balance stops at 80 ps   medium   Its goal is 60 ps, and the flat       Run R35 (clock balance and flat
+             and cannot fail, above the 75.9 ps that 1.1            clock check on the routed top)
+             must hold.
 ============ ============================================= ======== ===================================== =========================================

@@ -701,6 +701,27 @@ A leaf whose far registers see too much clock slew gets a twin of its driver for
 a leaf driver that stands far from its registers is moved onto them. Both make the leaf earlier,
 so the drivers on one input net that end up early by half a stage or more get a pad ahead of them.
 
+Once the tree's topology is final, its trunk is routed by itself, ahead of every signal: the port
+net and every net from the trunk buffers down to the column taps, the tile clock pins and the
+inputs of the column register roots (25 nets, about 1,660 um). It runs on M6 along the spine and
+on M7 for the drops to the tile pins, the clock buffers are fixed in place, and the later routes
+hold it as it is. The rule for these nets follows from the longest of them, a quarter net that runs
+about 200 um along the spine to six buffer inputs (about 8 fF). At the default 32 nm width it
+extracts to about 3.2 kohm and 20 fF, and on R33's placement its far loads read 49 ps of slew at
+SS and the tile pins about 270 ps of insertion, inside the 60 ps that the leaves are held to and
+the 345 ps budget below. The next width that M6 and M7 allow is 160 nm. It would cut the
+resistance five times, but it takes four tracks, and the first trunk route with it left 29
+violations after the first pass, against 7 at the default width. The rule therefore keeps the
+width and asks for a free track on each side (96 nm between edges, three times the default
+spacing), which keeps the signals' coupling off the trunk. The flow's router draws no shield
+wires, so the free tracks stand in for them. The placement estimate, which takes every clock net
+on M5, puts the quarter buffers' loads about 70 ps later than the trunk's extraction, so the tree
+stage balances the clock by Vt swaps once more on the extraction, timed flat with the tiles,
+before its hold repair. The repairs themselves still time the trunk on the estimate (the tree
+stage) and on the global route of the trunk nets (the global route stage), because repair_timing
+did not keep to the extraction when it was read over the estimate (run record Routed clock trunk
+of the top).
+
 With the routed tile (147 ps of insertion in its slow view) the tile pins come at about 350 ps, the
 tiles' flip-flops at about 500 ps and the registers at 487 to 525 ps, before derate.
 

@@ -94,9 +94,11 @@ TOP_ECO_BUILD    := $(VMU_ROOT)/build/top_eco
 TOP_ECO_RESULTS  := $(TOP_ECO_BUILD)/results/asap7/vmu_top/eco
 TOP_ECO_STAMPS   := $(TOP_ECO_BUILD)/stamps
 TOP_ECO_ODB      := $(TOP_ECO_RESULTS)/6_final.odb
-TOP_ECO_PARASITICS := $(VMU_ROOT)/build/signoff/vmu_top/parasitics
-TOP_ECO_SPEF_SS  := $(TOP_ECO_PARASITICS)/SS.spef
-TOP_ECO_SPEF_FF  := $(TOP_ECO_PARASITICS)/FF.spef
+# The top's swaps are timed on the flow's own extraction of the closed top, which read within
+# 0.1 ps of sign-off's on R32's closed top, so the recovery runs beside the closed top's sign-off
+# instead of after it.
+TOP_ECO_SPEF_SS  := $(TOP_CLOSED)/6_final.spef
+TOP_ECO_SPEF_FF  := $(TOP_CLOSED)/6_final.spef
 TOP_ECO_ORFS = $(subst WORK_HOME=$(TOP_BUILD) ,WORK_HOME=$(TOP_ECO_BUILD) ,$(TOP_ORFS_BACKEND)) FLOW_VARIANT=eco \
 	TILE_GDS=$(ECO_RESULTS)/6_final.gds
 
@@ -111,7 +113,7 @@ top-eco: $(TOP_ECO_STAMP)
 $(TOP_ECO_STAMP): | $(TOP_FINAL_STAMP) $(ECO_STAMP)
 	rm -f $(TOP_ECO_STAMPS)/eco-*
 	test -f $(TOP_ECO_SPEF_SS) && test -f $(TOP_ECO_SPEF_FF) || \
-		{ echo "top-eco: no extracted parasitics in $(TOP_ECO_PARASITICS), run sign-off on vmu_top first"; exit 1; }
+		{ echo "top-eco: no extraction of the closed top in $(TOP_CLOSED), build top-final first"; exit 1; }
 	mkdir -p $(TOP_ECO_RESULTS)
 	$(TOP_ECO_ORFS) RUN_SCRIPT=$(VMU_ROOT)/eco/leakage_recovery.tcl RUN_LOG_NAME_STEM=eco_leakage_recovery \
 		ECO_START_DB=$(TOP_CLOSED)/6_final.odb ECO_SPEF_SS=$(TOP_ECO_SPEF_SS) ECO_SPEF_FF=$(TOP_ECO_SPEF_FF) \

@@ -46,10 +46,12 @@ TOP_FLOORPLAN_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,plan.tcl pins.tcl
 TOP_PLACE_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,scan_nets.tcl scan_stitch.tcl scan_tree.tcl place_repair.tcl) $(TOP_ROOT)/flow/scripts/connect_supplies.tcl,$(TOP_FLOORPLAN_HASH))
 
 TOP_BACKEND := $(TOP_FLOW)/backend.mk
-TOP_CTS_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,clock_tree.tcl tree_repair.tcl),$(TOP_PLACE_HASH))
-TOP_ROUTE_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,route_hold.tcl route_release.tcl),$(TOP_CTS_HASH))
-TOP_FINAL_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,closure_eco.tcl clock_balance.tcl closure_release.tcl) \
-	$(TOP_ROOT)/flow/scripts/flat_load.tcl,$(TOP_ROUTE_HASH))
+TOP_CTS_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,clock_tree.tcl tree_repair.tcl trunk.tcl \
+	trunk_route.tcl clock_balance.tcl) $(TOP_ROOT)/flow/scripts/flat_load.tcl,$(TOP_PLACE_HASH) $(TILE_FINAL_HASH))
+TOP_ROUTE_HASH := $(call top_hash,$(addprefix $(TOP_FLOW)/,route_hold.tcl route_release.tcl trunk_hold.tcl \
+	trunk_release.tcl held_wiring.tcl),$(TOP_CTS_HASH))
+TOP_FINAL_HASH := $(call top_hash,$(TOP_BACKEND) $(addprefix $(TOP_FLOW)/,closure_eco.tcl clock_balance.tcl closure_release.tcl \
+	held_wiring.tcl) $(TOP_ROOT)/flow/scripts/flat_load.tcl,$(TOP_ROUTE_HASH))
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(TOP_SYNTH_HASH)
 TOP_FLOORPLAN_STAMP := $(TOP_STAMPS)/floorplan-$(TOP_FLOORPLAN_HASH)
@@ -117,7 +119,9 @@ $(TOP_ROUTE_STAMP): | $(TOP_CTS_STAMP)
 TOP_ORFS_CLOSED = $(TOP_ORFS_BACKEND) FLOW_VARIANT=closed
 
 # Clock balance ahead of the closure ECO, timed flat on the flow's extraction of both levels
-TOP_CLOCK_BALANCE_ENV = VMU_ROOT=$(TOP_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow \
+# Its goal lies under R33's 75.9 ps, and the flat clock check judges the result against the
+# specification's 100 ps.
+TOP_CLOCK_BALANCE_ENV = VMU_ROOT=$(TOP_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow CLOCK_BALANCE_GOAL=60 \
 	FLAT_SDC=$(TOP_ROOT)/constraints/vmu_top_func.sdc FLAT_OUT=$(TOP_BUILD)/clock_balance \
 	FLAT_SEQ_LIB_DIR=$(FLAT_LIB_DIR) FLAT_TOP_NETLIST=$(TOP_RESULTS)/6_final.v \
 	FLAT_TOP_SPEF=$(TOP_RESULTS)/6_final.spef FLAT_TILE_NETLIST=$(TILE_RESULTS)/6_final.v \
@@ -201,3 +205,29 @@ top-clock-leaves: $(TOP_FINAL_STAMP)
 			-exit $(TOP_FLOW)/clock_leaves.tcl > /dev/null || exit 1; \
 		grep '^clock_leaves:' $(TOP_BUILD)/clock_leaves_$$corner.log; \
 	done
+
+# Operand inputs' hold at FF on the global route and on the routed base top, port by port, for the
+# operand guard of route_hold.tcl. The difference is the hold that the detailed route took from
+# each input after the global route's repair.
+.PHONY: top-operand-hold
+TOP_OPERAND_HOLD = FLOW_HOME=$(FLOW_HOME) VMU_ROOT=$(TOP_ROOT) TOP_TILE_VIEWS=$(TOP_TILE_VIEWS) \
+	openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(TOP_FLOW)/operand_hold.tcl
+
+top-operand-hold: $(TOP_FINAL_STAMP)
+	TOP_DB=$(TOP_RESULTS)/5_1_grt.odb TRUNK_SPEF=$(TOP_RESULTS)/4_trunk.spef \
+		HOLD_OUT=$(TOP_BUILD)/operand_hold_route.txt $(TOP_OPERAND_HOLD) > $(TOP_BUILD)/operand_hold_route.log 2>&1 \
+		|| { tail -n 3 $(TOP_BUILD)/operand_hold_route.log; exit 1; }
+	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+		HOLD_OUT=$(TOP_BUILD)/operand_hold_final.txt $(TOP_OPERAND_HOLD) > $(TOP_BUILD)/operand_hold_final.log 2>&1 \
+		|| { tail -n 3 $(TOP_BUILD)/operand_hold_final.log; exit 1; }
+	grep -h '^operand_hold:' $(TOP_BUILD)/operand_hold_route.log $(TOP_BUILD)/operand_hold_final.log
+	join <(sort $(TOP_BUILD)/operand_hold_route.txt) <(sort $(TOP_BUILD)/operand_hold_final.txt) | sort -k1,1 \
+		| awk 'NF != 3 { bad = 1 } { d = $$2 - $$3; n++; if (n == 1 || d > max) { max = d; port = $$1 } sum += d } \
+		END { if (bad || n < 1000) { print "operand_hold: FAIL, " n " ports joined"; exit 1 } \
+		printf "operand_hold: %d inputs, route to routed hold difference mean %.1f ps, largest %.1f ps at %s\n", n, sum / n, max, port }'
+
+# Wire of the core_clk trunk, net by net and layer by layer, after the clock tree stage
+.PHONY: top-trunk-wire
+top-trunk-wire: $(TOP_CTS_STAMP)
+	TOP_DB=$(TOP_RESULTS)/4_cts.odb TOP_FLOW_DIR=$(TOP_FLOW) openroad -no_init -no_splash -exit \
+		$(TOP_FLOW)/trunk_wire.tcl | grep '^trunk_wire:'

@@ -96,7 +96,9 @@ FLAT_STA = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 
 FLAT_INPUTS := $(FLAT_SEQ_LIBS) $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT_TOP_SPEF))
 
-# The top's clock balance times the routed top flat with these libraries
+# The top's clock balance times the top flat with these libraries, after the tree and after the
+# detailed route
+$(TOP_CTS_STAMP): | $(FLAT_SEQ_LIBS)
 $(TOP_FINAL_STAMP): | $(FLAT_SEQ_LIBS)
 
 .PHONY: flat-timing flat-clock

@@ -89,6 +89,11 @@ foreach tile $tiles {
 # The top's SPEF goes first. Each tile's SPEF is then joined to it at the tile's pins, while a
 # top SPEF read later would replace every net that crosses a tile's boundary.
 read_spef $top_spef
+# The clock tree stage times an estimated top with its routed trunk, whose extraction replaces
+# the estimate's trunk nets.
+if {[info exists ::env(FLAT_TRUNK_SPEF)] && $::env(FLAT_TRUNK_SPEF) ne ""} {
+  read_spef [need_file FLAT_TRUNK_SPEF]
+}
 foreach tile $tiles {
   read_spef -path [get_full_name $tile] $tile_spef
 }

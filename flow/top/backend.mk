@@ -18,9 +18,23 @@ export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 
+# Trunk route and early clock balance
+# The early balance times the top flat with the tile's flow results and the clock gate Liberty
+# copies of the flat checks. Its goal is the post-route balance's own (see top.mk).
+export TOP_TILE_FINAL   = $(VMU_ROOT)/build/tile/results/asap7/vmu_tile/base
+export FLAT_SEQ_LIB_DIR = $(VMU_ROOT)/build/flat/liberty
+export EARLY_BALANCE_GOAL = 60
+
 # Routing
+# The core_clk trunk is held as special wiring through the detailed route.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_hold.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_release.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_hold.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/trunk_release.tcl
+
+# Closure ECO
+# Hold is repaired to this margin in both modes, so that sign-off reads at least 2 ps.
+export CLOSURE_HOLD_MARGIN = 3
 
 # Stream-out
 # The tile's layout joins the GDS once the tile flow has written it. Until then its cell stays

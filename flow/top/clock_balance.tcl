@@ -1,18 +1,17 @@
-# core_clk skew through the hierarchy, balanced on the routed top by Vt swaps in the top's tree
+# core_clk skew through the hierarchy, balanced by Vt swaps in the top's tree
 #
-# The H-tree is routed with the signals, so the detailed route can give one half more wire than the
-# other (R22: 39 ps more on the west half, run record Flat clock skew of R22). A buffer swapped to
-# another Vt keeps its footprint and pins, so its wires stay as they are. Each step swaps one top
-# buffer near the root, to SLVT on the path to the latest register or to RVT on the path to the
-# earliest, whichever lowers the skew more, until the skew is within the goal. The skew is timed
-# flat, as the flat clock check times it, on the flow's own extraction of both levels. The swaps
-# go to CLOCK_BALANCE_FILE, which the closure ECO applies.
+# A buffer swapped to another Vt keeps its footprint and pins, so its wires stay as they are. Each
+# step swaps one top buffer near the root, to SLVT on the path to the latest register or to RVT on
+# the path to the earliest, whichever lowers the skew more, until the skew is within the goal. The
+# skew is timed flat, as the flat clock check times it. The clock tree stage runs this on its own
+# estimate with the routed trunk's extraction, ahead of the first hold repair, and the routed top
+# runs it again on the flow's extraction of both levels, where the detailed route can still give
+# one half more wire than the other (R22: 39 ps more on the west half, run record Flat clock skew
+# of R22). The swaps go to CLOCK_BALANCE_FILE, which the caller applies.
 
 set tag clock_balance
 source [file join $::env(VMU_ROOT) flow scripts flat_load.tcl]
 
-# The goal stays 20 ps under the specification's 100 ps, which leaves room for the closure ECO's
-# hold buffers and for sign-off's own extraction.
 set goal [setting CLOCK_BALANCE_GOAL 80]
 set steps_max 10
 

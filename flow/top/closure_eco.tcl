@@ -18,8 +18,6 @@ set_global_routing_layer_adjustment M8 1.0
 set_global_routing_layer_adjustment M7 0.0
 
 # Sign-off's functional constraints, read fresh on the final tree
-# Sign-off missed hold on the same operand inputs in both modes, and the shift mode's own paths
-# passed, so the functional mode alone is repaired here.
 set ::clock_tree_built 1
 read_sdc $::env(VMU_CONSTRAINTS)/vmu_top_func.sdc
 set_propagated_clock [all_clocks]
@@ -118,15 +116,29 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 991 "$added port buffers"
 
 # Slew, capacitance and hold at sign-off's reading
-# Hold repair may take the HB delay cells, as after the tree. The global route already repaired
-# hold with 5 ps of margin against a fresh read of these constraints, so only what is still
-# negative is taken here.
+# Hold is repaired in both modes to CLOSURE_HOLD_MARGIN on the flow's extraction, which read
+# within 0.1 ps of sign-off's on R32's closed top. The shift mode's constraints differ from the
+# functional ones only in the clock periods, the case analysis on scan_en and scan_mode and the
+# maximum port delays, so each is read over the other. Repair in the functional mode alone, to
+# 0 ps, left the shift mode's scan link from bank 3 to lane 14 at +0.1 ps (R33). Hold repair may
+# take the HB delay cells, as after the tree.
 repair_design
 
+set hold_margin $::env(CLOSURE_HOLD_MARGIN)
 set hold_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 0 -max_buffer_percent 10
+foreach mode {func shift func} {
+  read_sdc $::env(VMU_CONSTRAINTS)/vmu_top_$mode.sdc
+  set_propagated_clock [all_clocks]
+  utl::info FLW 990 "hold repair in $mode to $hold_margin ps"
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+  report_worst_slack -min
+}
 set_dont_use $hold_cells
+
+# Buffers on links that both modes share could cost functional setup, which is repaired back
+# to 0 ps. On a tree that needs none, this changes nothing.
+repair_timing -setup -setup_margin 0
 
 report_worst_slack -max
 report_worst_slack -min
@@ -168,58 +180,19 @@ utl::info FLW 992 "[dict size $changed] nets to route again"
 global_route -end_incremental
 
 # Held wiring
-# The detailed router rips up and routes again every regular wire that it reads, a pass over the
-# whole die of about 45 minutes here (R15, R18). Every net that keeps its wires therefore goes to
-# the router as special wiring, which it routes around and leaves as it is. Its guides are
-# written out, because the router reads every guide as a net to route. The router also drops the
-# regular wires of every net, special or not, so the held wires are detached from their nets
-# until the next session puts them back.
-set held_file [open $::env(ECO_HELD_FILE) w]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held 0
-set held_entries 0
+# Every net that keeps its wires goes to the router as special wiring, because it would otherwise
+# rip up and route again the whole die, a pass of about 45 minutes here (R15, R18).
+source $::env(TOP_FLOW_DIR)/held_wiring.tcl
+set keep {}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if { [dict size $changed] == 0 || [$net isSpecial] || $wire == "NULL"
+  if { [dict size $changed] == 0 || [$net isSpecial] || [$net getWire] == "NULL"
        || [dict exists $changed [$net getName]] } {
     continue
   }
-  set swire [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin $wire
-  while { [$paths getNextPath $path] } {
-    while { [$paths getNextShape $path_shape] } {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if { [$shape isVia] } {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if { $via == "NULL" } {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via $x $y NONE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  set guides {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-  }
-  puts $held_file [list [$net getName] [$wire length] [$wire getId] $guides]
-  $net clearGuides
-  $wire detach
-  $net setSpecial
-  incr held
-  incr held_entries [$wire length]
+  lappend keep $net
 }
-close $held_file
-utl::info FLW 993 "$held nets held as special wiring ($held_entries wire entries)"
+set held_entries [hold_wiring $keep $::env(ECO_HELD_FILE)]
+utl::info FLW 993 "[llength $keep] nets held as special wiring ($held_entries wire entries)"
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 

@@ -39,3 +39,20 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # the limit, which took 13 buffers and 34 resized cells on R18's tree (run R19), so that the
 # closure ECO has few cells to add and route.
 set ::env(SLEW_MARGIN) 20
+
+# Trunk wires aside
+# The global route's estimate gives a net that has a wire no wire delay at all (R34), which would
+# time the trunk as an ideal clock. The trunk's wires are taken off their nets for this stage, so
+# that the global route routes the trunk nets and its estimate times them, and the post-route hook
+# puts the wires back. The detailed route then holds them as they are (trunk_hold.tcl).
+source $::env(TOP_FLOW_DIR)/trunk.tcl
+set trunk_wires [open $::env(RESULTS_DIR)/5_1_trunk_wires.tcl w]
+foreach net [trunk_nets] {
+  set wire [$net getWire]
+  if { $wire == "NULL" } {
+    utl::error FLW 968 "trunk net [$net getName] has no wire ahead of the global route"
+  }
+  puts $trunk_wires [list [$net getName] [$wire length] [$wire getId]]
+  $wire detach
+}
+close $trunk_wires

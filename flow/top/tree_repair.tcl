@@ -582,9 +582,60 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_skew
 
+# Trunk route, with the tree's topology final
+source $::env(TOP_FLOW_DIR)/trunk_route.tcl
+
+# Early clock balance
+# The balance that follows the detailed route runs here first, timed flat on this stage's
+# estimate with the trunk's extraction in place of the estimate's trunk, so that the first hold
+# repair works on a balanced tree. It swaps the Vt of tree buffers, which keeps every pin and the
+# trunk's wires.
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      lappend physical [$master getName]
+    }
+  }
+}
+set balance_dir $::env(RESULTS_DIR)/4_balance
+file mkdir $balance_dir
+write_verilog -remove_cells $physical $balance_dir/vmu_top.v
+# The estimate writes one SPEF a corner, with the corner's name added
+estimate_parasitics -placement -spef_file $balance_dir/vmu_top.spef
+set balance_file $balance_dir/clock_balance.txt
+if { [catch {
+  exec env VMU_ROOT=$::env(VMU_ROOT) FLOW_HOME=$::env(FLOW_HOME) FLAT_MODE=func FLAT_CORNER=slow \
+    FLAT_SDC=$::env(VMU_CONSTRAINTS)/vmu_top_func.sdc FLAT_OUT=$balance_dir \
+    FLAT_SEQ_LIB_DIR=$::env(FLAT_SEQ_LIB_DIR) FLAT_TOP_NETLIST=$balance_dir/vmu_top.v \
+    FLAT_TOP_SPEF=$balance_dir/vmu_top_slow.spef FLAT_TRUNK_SPEF=$trunk_spef \
+    FLAT_TILE_NETLIST=$::env(TOP_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$::env(TOP_TILE_FINAL)/6_final.spef \
+    CLOCK_BALANCE_FILE=$balance_file CLOCK_BALANCE_GOAL=$::env(EARLY_BALANCE_GOAL) \
+    sta -no_init -no_splash -threads [thread_count] -exit $::env(TOP_FLOW_DIR)/clock_balance.tcl \
+    > $::env(LOG_DIR)/4_early_balance.log 2>@1
+} message] } {
+  utl::error FLW 957 "early clock balance failed, see 4_early_balance.log: $message"
+}
+set balance_in [open $balance_file]
+set balance_swaps [split [string trim [read $balance_in]] "\n"]
+close $balance_in
+foreach swap $balance_swaps {
+  lassign $swap name from to
+  if { [get_property [get_cells $name] ref_name] ne $from } {
+    utl::error FLW 958 "early clock balance: $name is not a $from"
+  }
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$to] 0]
+  utl::info FLW 959 "early clock balance: $name from $from to $to"
+}
+utl::info FLW 960 "early clock balance: [llength $balance_swaps] cells swapped"
+
 # Timing repair with the tree built
+# The repair times the trunk on the placement estimate. With the trunk's extraction read over the
+# estimate, repair_timing's own view drifted from a fresh read of the same state: in R35 its hold
+# repair ended at +5.0 ps with no cell of the database changed, while a fresh read gave -76.7 ps.
 # scan_en and scan_mode stay free so that shift paths get hold repair. Setup is repaired with
 # them held at 0, as after placement.
+estimate_parasitics -placement
 set scan_controls [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_controls
 repair_timing_helper -setup

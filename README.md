@@ -13,8 +13,9 @@ shared control.
 from a clean checkout). R33 ran one `make -j 2 signoff SIGNOFF_ARGS=--release` in a fresh clone of
 that commit with an empty `build/` and gave SIGNOFF PASS under the release bars (`signoff run
 --release`) for `vmu_tile`, `vmu_tile_eco`, `vmu_top` and `vmu_top_eco`; every project check
-passed and `signoff/pending` is empty. The later commits hold only the README, the run records and
-the integration notes, and change no stage's inputs.
+passed and `signoff/pending` is empty. The commits after it change the top's clock trunk, its hold
+repair and the order of the recovery for release 1.1 (below). They have not yet been through a full
+`make signoff`, so release 1.0 stays the signed-off state, and it builds from its own commit.
 
 ## Release 1.0
 
@@ -33,6 +34,32 @@ verdicts in two invocations at two commits, and its top sign-off had been repeat
 the tile's report while a second tile run was rewriting it; commit 433110c makes the top's
 sign-off wait for the tile's runs, and in R33 it passed at its first run. `runs/signoff.csv` holds
 R31's figures, which equal R33's; each release run compared its figures with it and passed.
+
+## Release 1.1 (in progress)
+
+Release 1.1 routes the top's core_clk trunk by itself once the tree's topology is final, on M6
+and M7 with a free track on each side of every trunk wire, and holds it through the later
+routes, so that the signal router can no longer detour it (run record Routed clock trunk of the
+top). It also balances the tree once more on the trunk's extraction before the tree's hold
+repair, repairs hold in both modes to 3 ps in the closure ECO, gives the post-route balance a
+60 ps goal, and builds the top's leakage recovery from the flow's extraction of the closed top so
+that it runs beside the closed top's sign-off. The tile, the RTL, the constraints and the
+testbench are as in release 1.0. No full `make signoff` has run on these commits yet, so the
+figures below are from scratch run R35 of the top from R33's placement, and every target of 1.1
+is open until the release run.
+
+| Item | R33 (release 1.0) | Target of 1.1 | R35 (scratch) |
+|---|---|---|---|
+| Trunk wire, three starts from one placement | routed with the signals | the same in two runs | 1,658.1 um in each, M6 1,172.4 and M7 441.5 um |
+| Flat skew and insertion after the tree, estimate with the trunk's extraction | n/a | n/a | 50.9 ps, 468.8 ps |
+| Hold buffers after the tree | 1,301 | | 1,301 |
+| Hold buffers at the global route, operand-input class | 3,058 in all stages | at most 1,727 | R35_OPERAND |
+| Hold buffers of the closed top | about 3,756 | at most 2,500 | open (R35 not yet routed) |
+| Worst hold at FF, sign-off and flat | +0.1 ps | at least +2.0 ps | open; the closure's repair in both modes took R33's closed top from +0.1 to +3.1 ps (func) with 9 buffers, shift +6.3 ps (flow extraction, probe) |
+| Flat skew and insertion, routed | 75.9 ps, 575.0 ps | no worse | open |
+| Routed cells of the top | 26,772 | fewer | open |
+| Top leakage at SS, closed and recovered | 407.7 and 266.3 uW | lower | open |
+| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | open; the tree stage went from 7 to 21 min (trunk route 10 min at 10 threads, early balance 5 min) |
 
 ## Targets and results
 
@@ -114,8 +141,15 @@ Open:
 - The top's worst hold slack is +0.1 ps at FF, a scan link from bank 3's wrapper into lane 14's
   slice, and flat timing reads the same. It passes, but with no margin.
 - The operand inputs take about 2,400 hold buffers at the global route (R22, R31, R33), because the
-  tree's west half arrives late there and the clock balance comes only after the route. Routing the
-  H-tree first under a spacing rule would treat that at its cause; it was not tried.
+  tree's west half arrives late there and the clock balance comes only after the route. Release 1.1
+  routes the trunk first under a spacing rule (above); its effect on the count is measured in R35
+  and stays open until the release run.
+- The tree stage's and the global route's hold repairs do not time the trunk on its extraction.
+  Read as SPEF over the placement estimate, the extraction put repair_timing's own view out of step
+  with a fresh read of the same state (R35: +5.0 ps against -76.7 ps, with no cell changed in the
+  database), and the global route's estimate gives a detailed-routed net no wire at all. The tree
+  stage's repair therefore uses the estimate, and the global route stage routes the trunk nets with
+  their wires set aside and times that route. Only the early balance uses the extraction.
 - At SS, 11 clock pins of lane 1's result buffer see up to 63.1 ps of slew. Sign-off's 60 ps limit
   is at TT, where the worst is 49.1 ps, and no limit is set at SS.
 - Run time: R33's `make signoff` took 5 h 04 min from an empty `build/` (and `make handoff` 10 min
@@ -136,12 +170,14 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 | Command | What it does |
 |---|---|
 | `make -j3 ci` | The test command, run by `.ci/run` (19.8 minutes from a clean clone of commit e896528 with an empty HOME on this machine, beside run R33; 14.4 minutes on 28918d5 alone): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
-| `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built. A miss of a check that stands in `signoff/pending` under its key lets the run go on. `SIGNOFF_ARGS=--release` holds every sign-off to the release bars |
+| `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built, and the top's recovery beside the closed top's sign-off. A miss of a check that stands in `signoff/pending` under its key lets the run go on. `SIGNOFF_ARGS=--release` holds every sign-off to the release bars |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing, GDS, the clock balance and the closure ECO, on the tile's views |
 | `make tile-eco`, `make top-eco` | Each level's leakage recovery on its closed database, and its GDS; `tile-eco-vt` and `top-eco-vt` hold RVT to at least 35% |
 | `make handoff` | GDS, LEF, Liberty (one view a corner), netlist, sign-off's SPEF at SS, TT and FF, and SDC of both levels, as closed and after leakage recovery, each variant with its own views, in `build/handoff`, with a manifest in each folder; run it after `make signoff` |
 | `make leakage` | Leakage of each level's own standard cells, closed and recovered, at SS, TT and FF |
+| `make top-trunk-wire` | Wire of each core_clk trunk net by layer, from the tree stage's database |
+| `make top-operand-hold` | Worst hold at FF of every operand input on the global route and on the routed base top, and the difference port by port, for the operand guard |
 | `make top-clock-leaves` | Clock leaves of the closed top on sign-off's extraction: driver to sink centroid and clock-pin slew at SS and TT |
 | `make scan-shift` | Shift through all 16 chains of the final netlists (`scan-shift-selftest` shows it failing) |
 | `make flat-timing`, `make flat-clock` | Both levels timed together in sta; insertion and skew from the port to every register |
