@@ -46,6 +46,12 @@ no wire capacitance at all (``Wire capacitance: 0.00`` for ``clk_quarter_0_net``
 therefore read the trunk's SPEF after every estimate, and the global route stage's repair runs in
 its post-route hook, with the flow's own repair of that stage skipped.
 
+The closure ECO's new hold repair was tried alone on R33's closed top and its flow extraction
+(``repair_timing -hold -hold_margin 3`` with the functional, shift and functional constraints read
+in turn, then ``repair_timing -setup -setup_margin 0``): the functional mode went from +0.10 to
++3.11 ps with 9 hold buffers, the shift mode read +6.33 ps and took none, and setup stayed at
++46.87 ps. Reading one mode's constraints over the other's raised no error.
+
 The operand guard of R17 rests on the hold that an operand input loses between the global route
 and the routed top. ``flow/top/operand_hold.tcl`` reads it port by port. On R33's databases, from a
 fresh read of the functional constraints, the 1,050 operand inputs had a worst hold of +12.3 ps on
@@ -75,7 +81,19 @@ Start   What happened                                    Change that followed
         the stage's database found no cell whose master
         the repair had changed, against 327 resizes in
         its table
-3       Running at the time of this record               n/a
+3       Trunk and balance as in start 2; the repairs on  The trunk route sets the floorplan's global
+        the estimate (1,793 endpoints, 1,301 hold        route settings again (``source
+        buffers, +4.98 ps, as in R33). The global route  $FASTROUTE_TCL``)
+        stage then had no capacity on M2 to M5: the
+        trunk's own global route had set M2 to M5 to
+        1.0, and the router keeps its settings in the
+        database. Stopped in the overflow iterations
+4       Start 3's tree database with the floorplan's     n/a
+        settings written back by hand (the same fix as
+        in the script) and its stamp renamed to the
+        fixed script's hash, so the tree stage did not
+        run a fourth time; global route, then the
+        detailed route
 ======= ================================================ =================================================
 
 The trunk's wire came out the same in all three starts from the same placement, in total and on

@@ -52,14 +52,17 @@ is open until the release run.
 |---|---|---|---|
 | Trunk wire, three starts from one placement | routed with the signals | the same in two runs | 1,658.1 um in each, M6 1,172.4 and M7 441.5 um |
 | Flat skew and insertion after the tree, estimate with the trunk's extraction | n/a | n/a | 50.9 ps, 468.8 ps |
-| Hold buffers after the tree | 1,301 | | 1,301 |
-| Hold buffers at the global route, operand-input class | 3,058 in all stages | at most 1,727 | R35_OPERAND |
-| Hold buffers of the closed top | about 3,756 | at most 2,500 | open (R35 not yet routed) |
+| Hold buffers after the tree (`flow/top/hold_classes.tcl`) | 1,301 | | 1,301 |
+| Hold buffers at the global route | 2,453 | | 887 |
+| Operand-input class, tree and global route | 675 + 2,383 = 3,058 | at most 1,727 | 675 + 871 = 1,546 |
+| Hold buffers of the closed top | about 3,756 | at most 2,500 | 2,188 before the closure ECO |
+| Flat skew and insertion on the global route with the trunk's extraction | n/a | n/a | 61.4 ps, 479.3 ps |
+| Worst operand-input hold at FF on the global route, fresh read | +12.3 ps | n/a | +23.1 ps |
 | Worst hold at FF, sign-off and flat | +0.1 ps | at least +2.0 ps | open; the closure's repair in both modes took R33's closed top from +0.1 to +3.1 ps (func) with 9 buffers, shift +6.3 ps (flow extraction, probe) |
 | Flat skew and insertion, routed | 75.9 ps, 575.0 ps | no worse | open |
 | Routed cells of the top | 26,772 | fewer | open |
 | Top leakage at SS, closed and recovered | 407.7 and 266.3 uW | lower | open |
-| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | open; the tree stage went from 7 to 21 min (trunk route 10 min at 10 threads, early balance 5 min) |
+| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | open; tree stage 21 min 8 s (R33: 6 min 33 s; trunk route 10 min at 10 threads, early balance 5 min), global route stage 9 min 59 s (R33: 30 min 17 s) |
 
 ## Targets and results
 
