@@ -42,4 +42,4 @@ repository that the run used.
    R31, both, "make signoff in two halves from a fresh clone (top-route, then make signoff with --release); the top's sign-off again after a race with the tile's; hand-off", "e386d52, then 537918a (make signoff, release 1.0)", "tile +88.6, top +44.6 (sign-off SS)", 0, "tile +6.2, top +0.1 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, flat skew 75.9 ps", Fourth full sign-off run from a clean checkout
    R33, both, "make signoff in one piece from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release), then make handoff", "e896528 (release 1.0)", "tile +88.6, top +44.6 (sign-off SS)", 0, "tile +6.2, top +0.1 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, every figure equal to R31's", Fifth full sign-off run from a clean checkout
    R34, top, "trunk-only global and detailed routes and reads of the trunk's extraction on R33's tree (scratch sessions)", 5a0bdc9 with trial scripts, n/a, n/a, n/a, 0 (trunk alone), "0 after the second pass at 32 nm; 29 after the first at 160 nm", "25 trunk nets, 1,631 um", Routed clock trunk of the top
-   R35, top, "tree and global route from R33's placement in four starts, then the detailed route", "985c370 in its working state (trunk_route.tcl before the layer-setting fix, applied to the database by hand)", n/a, n/a, "+4.98 (tree, flow); +23.1 operand inputs (global route, fresh read)", 0, n/a, "hold buffers 1,301 + 887 (R33: 1,301 + 2,453), flat skew 61.4 ps on the global route", Routed clock trunk of the top
+   R35, top, "tree and global route from R33's placement in four starts, detailed route, closure ECO, timing sign-off (--only timing) and leakage recovery (scratch)", "985c370 in its working state (trunk_route.tcl before the layer-setting fix, applied to the database by hand)", "+50.2 (sign-off SS)", 0, "+3.0 (sign-off FF)", 0, "0 (router)", "25,215 cells, 2,191 hold buffers (R33: 26,772 and 3,756), leakage 413.5 uW (R33: 407.7)", Routed clock trunk of the top

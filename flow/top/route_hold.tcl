@@ -26,7 +26,11 @@ read_sdc $::env(TOP_SDC_FILE)
 # when the SDC is read. With the extracted wires after the detailed route that pick and the
 # arrivals moved: inputs repaired here to +5 ps missed hold by up to 16.8 ps in sign-off, and the
 # closure ECO's 151 buffers then cost a second full detailed route (run R15). The repair below
-# therefore works to 20 ps more on those inputs. Sign-off's constraints are not changed.
+# therefore works to 20 ps more on those inputs. On the routed trunk (R35) the 1,050 inputs lost
+# 10.8 ps of hold on average from this stage to the routed top and 19.5 ps at the 90th percentile,
+# and the few that lost up to 35.2 ps still had room: the routed top's worst input read +1.9 ps,
+# which the closure ECO took to 3 ps with one buffer. The guard therefore stays at 20 ps. Sign-off's
+# constraints are not changed.
 set_input_delay {*}[at_mean_arrival core_clk] -min -20 [get_ports -filter "direction == input" {op_* res_*}]
 
 # Setup repair after routing must not chase shift paths at 943 ps, as after placement. The

@@ -45,24 +45,33 @@ repair, repairs hold in both modes to 3 ps in the closure ECO, gives the post-ro
 60 ps goal, and builds the top's leakage recovery from the flow's extraction of the closed top so
 that it runs beside the closed top's sign-off. The tile, the RTL, the constraints and the
 testbench are as in release 1.0. No full `make signoff` has run on these commits yet, so the
-figures below are from scratch run R35 of the top from R33's placement, and every target of 1.1
+figures below are from scratch run R35 of the top from R33's placement (commit 985c370 in its working
+state, run record Routed clock trunk of the top), and every target of 1.1
 is open until the release run.
 
 | Item | R33 (release 1.0) | Target of 1.1 | R35 (scratch) |
 |---|---|---|---|
-| Trunk wire, three starts from one placement | routed with the signals | the same in two runs | 1,658.1 um in each, M6 1,172.4 and M7 441.5 um |
-| Flat skew and insertion after the tree, estimate with the trunk's extraction | n/a | n/a | 50.9 ps, 468.8 ps |
-| Hold buffers after the tree (`flow/top/hold_classes.tcl`) | 1,301 | | 1,301 |
-| Hold buffers at the global route | 2,453 | | 887 |
-| Operand-input class, tree and global route | 675 + 2,383 = 3,058 | at most 1,727 | 675 + 871 = 1,546 |
-| Hold buffers of the closed top | about 3,756 | at most 2,500 | 2,188 before the closure ECO |
-| Flat skew and insertion on the global route with the trunk's extraction | n/a | n/a | 61.4 ps, 479.3 ps |
-| Worst operand-input hold at FF on the global route, fresh read | +12.3 ps | n/a | +23.1 ps |
-| Worst hold at FF, sign-off and flat | +0.1 ps | at least +2.0 ps | open; the closure's repair in both modes took R33's closed top from +0.1 to +3.1 ps (func) with 9 buffers, shift +6.3 ps (flow extraction, probe) |
-| Flat skew and insertion, routed | 75.9 ps, 575.0 ps | no worse | open |
-| Routed cells of the top | 26,772 | fewer | open |
-| Top leakage at SS, closed and recovered | 407.7 and 266.3 uW | lower | open |
-| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | open; tree stage 21 min 8 s (R33: 6 min 33 s; trunk route 10 min at 10 threads, early balance 5 min), global route stage 9 min 59 s (R33: 30 min 17 s) |
+| Hold buffers by `flow/top/hold_classes.tcl`: tree, global route, closure ECO | 1,301, 2,453, about 2 | at most 2,500 in all | 1,301, 887, 3: 2,191 |
+| Operand-input class, all stages | 3,058 | at most 1,727 | 1,547 |
+| Worst hold at FF, sign-off (`--only timing`) | +0.1 ps | at least +2.0 ps | +3.01 ps (setup +50.24 ps at SS) |
+| Worst hold at FF, flat, func and shift | +0.1 ps | at least +2.0 ps | +3.0 ps in both (`make flat-timing` on the timing sign-off's extraction) |
+| Flat skew and insertion of core_clk, routed | 75.9 ps, 575.0 ps | no worse | 54.0 ps, 512.7 ps (`make flat-clock` on the timing sign-off's extraction, PASS; no balance swap needed) |
+| Trunk wire in runs from one placement | routed with the signals | the same in two runs | the same 1,658.1 um by layer in three starts; net by net the same after the detailed route as after the tree |
+| Routed cells of the top | 26,772 | fewer | 25,215 |
+| Top leakage at SS, closed and recovered | 407.7 and 266.3 uW | lower | 413.5 and 272.2 uW (missed) |
+| RVT share of the recovered top | 69.7% | at least 35% | 67.5% |
+| Idle power of the recovered top | 13.90% | at most 15% | not measured |
+| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | not run; stage times below |
+
+R35's stage times against R33's on this machine: the tree stage 21 min 8 s (6 min 33 s; the
+trunk's detailed route takes about 10 min at 10 threads and the early balance's flat session 5),
+the global route stage 9 min 59 s (30 min 17 s), the detailed route 1 h 19 min 36 s (1 h 40 min
+7 s). The closure stage and the two sign-offs were not timed as in a full run, and the recovery
+now runs beside the closed top's sign-off, so the full run's time is open. The closed top's
+leakage is higher than R33's although it has 1,557 fewer cells: the global route's setup repair
+swapped the Vt of 103 cells (R33: 46), and SLVT is 1.4% of the routed base top's cells against
+1.1% (about 350 cells against 290). Why that repair found 49 setup endpoints against R33's 25 is not yet
+known.
 
 ## Targets and results
 
@@ -141,12 +150,14 @@ Closed:
 
 Open:
 
-- The top's worst hold slack is +0.1 ps at FF, a scan link from bank 3's wrapper into lane 14's
-  slice, and flat timing reads the same. It passes, but with no margin.
-- The operand inputs take about 2,400 hold buffers at the global route (R22, R31, R33), because the
-  tree's west half arrives late there and the clock balance comes only after the route. Release 1.1
-  routes the trunk first under a spacing rule (above); its effect on the count is measured in R35
-  and stays open until the release run.
+- In release 1.0 the top's worst hold slack is +0.1 ps at FF, a scan link from bank 3's wrapper into
+  lane 14's slice, and flat timing reads the same. It passes, but with no margin.
+- Release 1.1 has had no full run. Scratch run R35 of the top from R33's placement meets its
+  targets for hold buffers (2,191, operand inputs 1,547), hold (+3.0 ps at sign-off and flat),
+  clock (54.0 ps, 512.7 ps) and cells (25,215), but misses both leakage targets: 413.5 and 272.2 uW
+  against R33's 407.7 and 266.3 uW, after the global route's setup repair swapped the Vt of 103
+  cells against R33's 46 (run record Routed clock trunk of the top). The run time of the full run,
+  the idle power and the other checks of 1.1 are open.
 - The tree stage's and the global route's hold repairs do not time the trunk on its extraction.
   Read as SPEF over the placement estimate, the extraction put repair_timing's own view out of step
   with a fresh read of the same state (R35: +5.0 ps against -76.7 ps, with no cell changed in the
