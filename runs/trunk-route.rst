@@ -185,8 +185,9 @@ passed, the other checks not run) gave ``setup_slack_ns=0.05024 hold_slack_ns=0.
 recovery (``make top-eco``) read the flow's extraction of the closed top and ended at ``setup SS
 46.45 ps ... hold FF 3.94 ps``. On that sign-off's netlist and extraction, with R33's tile,
 ``make flat-clock`` read 512.7 ps of insertion and 54.0 ps of skew (PASS), and ``make
-flat-timing`` read a hold WNS of +3.0 ps at FF in the functional and in the shift mode (PASS). No
-other sign-off check ran on R35.
+flat-timing`` read a hold WNS of +3.0 ps at FF in the functional and in the shift mode and a
+setup WNS of +44.0 ps at SS in the functional mode (PASS, the shift mode's setup not run). No other
+sign-off check ran on R35.
 
 ==================================== ============== ==============
 Closed and recovered top             R33            R35
