@@ -66,10 +66,10 @@ RV11-1       The tree stage times clock nets on the        high     The trunk is
              estimated, 1.4 kohm routed). Routed before             of its nets, because repair_timing
              the buffering and legalization, the trunk              did not keep to the extraction read
              would change under them.                               over the estimate.
-RV11-2       The operand buffers are set mostly by the     medium   The 1.1 targets rest on R18's count,  Run R35 (``make top-operand-hold``);
-             locked 0 ps minimum input delay and the                and the operand guard is set from     the guard's new value is open until
-             guard, not by the trunk's detour: R18,                 the route-to-routed hold difference   the release run of 1.1
-             without the detour, still took 1,727.                  measured on the routed trunk.
+RV11-2       The operand buffers are set mostly by the     medium   The 1.1 targets rest on R18's count,  Run R35 (``make top-operand-hold``:
+             locked 0 ps minimum input delay and the                and the operand guard is set from     10.8 ps lost on average, 19.5 ps at
+             guard, not by the trunk's detour: R18,                 the route-to-routed hold difference   the 90th percentile; the guard stays
+             without the detour, still took 1,727.                  measured on the routed trunk.         20 ps; operand inputs 1,547)
 RV11-3       The worst hold path (scan link from bank 3's  high     The closure ECO repairs hold in both  Runs R34 (the repair alone on R33's
              wrapper to lane 14's slice) lies on the                modes to 3 ps on the flow's           closed top: +0.10 to +3.11 ps) and
              east half, which the detour hardly moved,              extraction.                           R35 (timing sign-off +3.0 ps, flat
