@@ -80,8 +80,12 @@ foreach net $others {
   $net clearSpecial
 }
 
-# The global router keeps its layer settings in the database, so the floorplan's are set again
-source $::env(FASTROUTE_TCL)
+# The global router keeps its layer settings in the database, so the floorplan's are set again.
+# They are the platform's fastroute.tcl for M2 to M7, written out because ORFS clears the routing
+# layer variables that it reads before the tree stage (R36 stopped here).
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -clock M4-M7
+set_routing_layers -signal M2-M7
 
 set violations 0
 if { [file exists $::env(REPORTS_DIR)/4_trunk_drc.rpt] } {
