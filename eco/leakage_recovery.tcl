@@ -1,4 +1,4 @@
-# Leakage recovery of a closed level: LVT and SLVT cells to their RVT twins, by setup slack
+# Leakage recovery of a closed level: LVT and SLVT cells to their RVT twins by setup slack, then SLVT cells left to RVT or LVT
 
 # Limits
 # This session reads sign-off's own extraction, constraints and 5% derates, and on the closed
@@ -140,9 +140,21 @@ foreach cell [concat [get_fanout -from $data_inputs -flat -only_cells] \
 puts [format "eco: kept %d clock cells and %d port cells" \
   [llength [lsearch -all [dict values $kept] clock]] [llength [lsearch -all [dict values $kept] port]]]
 
-# Candidates and their RVT twins
+# Candidates and their twins
 # A twin must have the same outline and pins, so that neither placement nor routing changes.
-set twins {}
+proc twin_of {master suffix} {
+  set twin [$::db findMaster [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] _ASAP7_75t_$suffix]]
+  if {$twin eq "NULL" || [get_lib_cells -quiet [$twin getName]] eq ""} {
+    return ""
+  }
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
+      || [lsort [lmap term [$twin getMTerms] {$term getName}]] ne [lsort [lmap term [$master getMTerms] {$term getName}]]} {
+    error "leakage_recovery: [$master getName] and [$twin getName] differ in outline or pins"
+  }
+  return $twin
+}
+
+set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -152,16 +164,12 @@ foreach inst [$block getInsts] {
   if {[dict exists $kept [$inst getName]]} {
     continue
   }
-  set twin [$db findMaster [regsub {_ASAP7_75t_(L|SL)$} $name _ASAP7_75t_R]]
-  if {$twin eq "NULL" || [get_lib_cells -quiet [$twin getName]] eq ""} {
-    continue
+  set twin [twin_of $master R]
+  if {$twin ne ""} {
+    dict set candidates [$inst getName] [list $inst $master $twin]
   }
-  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]
-      || [lsort [lmap term [$twin getMTerms] {$term getName}]] ne [lsort [lmap term [$master getMTerms] {$term getName}]]} {
-    error "leakage_recovery: $name and [$twin getName] differ in outline or pins"
-  }
-  dict set twins [$inst getName] [list $inst $master $twin]
 }
+set twins $candidates
 puts "eco: [dict size $twins] candidates"
 
 # Worst setup slack through a cell, over its data pins
@@ -203,57 +211,102 @@ proc swap {names side} {
 # batch that breaks a limit is taken back and tried at half the size, and a cell that fails
 # alone keeps its flavour. Past the share target a batch must also leave the worst setup slack
 # within ECO_CHEAP_LOSS_PS of the closed level's, and the first cell that fails alone ends the
-# run, because those left have less slack still.
+# pass, because those left have less slack still.
 set total [tcl::mathop::+ {*}[dict values [vt_counts]]]
 set rvt [dict get [vt_counts] RVT]
-set batch $batch_limit
-set round 0
-set swapped 0
-set refused 0
-set ranked {}
-set stale 1
 set started [clock seconds]
-while {1} {
-  if {$stale} {
-    set ranked [ranked]
-    set stale 0
-  }
-  if {![llength $ranked]} {
-    break
-  }
-  set past [expr {$rvt >= $rvt_target * $total}]
-  set floor [expr {$past ? max($setup_floor, $cheap_floor) : $setup_floor}]
-  set names [lmap entry [lrange $ranked 0 [expr {$batch - 1}]] {lindex $entry 0}]
-  swap $names twin
-  incr round
-  if {[within_limits $floor]} {
-    foreach name $names {
-      dict unset twins $name
+
+proc recover {label cheap skip} {
+  global twins rvt total rvt_target setup_floor cheap_floor batch_limit started
+  set batch $batch_limit
+  set round 0
+  set swapped 0
+  set refused 0
+  set ranked {}
+  set stale 1
+  set passed_over {}
+  while {1} {
+    if {$stale} {
+      set ranked [ranked]
+      set stale 0
     }
-    incr rvt [llength $names]
-    incr swapped [llength $names]
-    set figures [figures]
-    puts [format "eco: round %d swapped %d, slack %s to %s, RVT %.1f%%, setup SS %.2f ps, hold FF %.2f ps, %d s" \
-      $round [llength $names] [slack_text [lindex $ranked 0 1]] [slack_text [lindex $ranked [llength $names]-1 1]] \
-      [expr {100.0 * $rvt / $total}] [dict get $figures setup_SS] [dict get $figures hold_FF] [expr {[clock seconds] - $started}]]
-    set batch [expr {min($batch_limit, 2 * $batch)}]
-    set stale 1
-  } else {
-    # Taking the batch back restores every slack, so the ranking still holds
-    swap $names master
-    if {[llength $names] == 1} {
-      puts "eco: round $round refused [lindex $names 0], slack [slack_text [lindex $ranked 0 1]]"
-      incr refused
-      if {$past} {
-        break
+    if {![llength $ranked]} {
+      break
+    }
+    set past [expr {$cheap || $rvt >= $rvt_target * $total}]
+    set floor [expr {$past ? max($setup_floor, $cheap_floor) : $setup_floor}]
+    set names [lmap entry [lrange $ranked 0 [expr {$batch - 1}]] {lindex $entry 0}]
+    swap $names twin
+    incr round
+    if {[within_limits $floor]} {
+      foreach name $names {
+        if {[string match *_R [[lindex [dict get $twins $name] 2] getName]]} {
+          incr rvt
+        }
+        dict unset twins $name
       }
-      dict unset twins [lindex $names 0]
-      set ranked [lrange $ranked 1 end]
+      incr swapped [llength $names]
+      set figures [figures]
+      puts [format "eco: %s round %d swapped %d, slack %s to %s, RVT %.1f%%, setup SS %.2f ps, hold FF %.2f ps, %d s" \
+        $label $round [llength $names] [slack_text [lindex $ranked 0 1]] [slack_text [lindex $ranked [llength $names]-1 1]] \
+        [expr {100.0 * $rvt / $total}] [dict get $figures setup_SS] [dict get $figures hold_FF] [expr {[clock seconds] - $started}]]
+      set batch [expr {min($batch_limit, 2 * $batch)}]
+      set stale 1
+    } else {
+      # Taking the batch back restores every slack, so the ranking still holds
+      set broken [figures]
+      swap $names master
+      if {[llength $names] == 1} {
+        puts [format "eco: %s round %d refused %s, slack %s, with it setup SS %.2f ps, FF %.2f ps, hold SS %.2f ps, FF %.2f ps" \
+          $label $round [lindex $names 0] [slack_text [lindex $ranked 0 1]] [dict get $broken setup_SS] \
+          [dict get $broken setup_FF] [dict get $broken hold_SS] [dict get $broken hold_FF]]
+        incr refused
+        if {$past && !$skip} {
+          break
+        }
+        dict set passed_over [lindex $names 0] [dict get $twins [lindex $names 0]]
+        dict unset twins [lindex $names 0]
+        set ranked [lrange $ranked 1 end]
+      }
+      set batch [expr {max(1, [llength $names] / 2)}]
     }
-    set batch [expr {max(1, [llength $names] / 2)}]
+  }
+  puts "eco: $label $swapped cells swapped in $round rounds, $refused refused alone, [dict size $twins] candidates left"
+  return $passed_over
+}
+
+recover "LVT and SLVT to RVT" 0 0
+
+# SLVT cells left
+# At SS an SLVT cell leaks about 6 times as much as its LVT twin and 40 times as much as its RVT
+# twin, and the pass above may have spent a path's slack on its LVT gates first. Every SLVT cell
+# left outside the clock tree is therefore tried again, first for RVT and then for LVT. Those in the
+# port cones are tried too, because a slower cell there only adds to the ports' hold margin and
+# their setup is held to the floors. Both passes keep to the cheap floor, and a cell that fails
+# alone is passed over, since the few cells left are not ranked by their cost.
+set twins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] || [flavour [$master getName]] ne "SLVT"
+      || ([dict exists $kept [$inst getName]] && [dict get $kept [$inst getName]] eq "clock")} {
+    continue
+  }
+  set twin [twin_of $master R]
+  if {$twin ne ""} {
+    dict set twins [$inst getName] [list $inst $master $twin]
   }
 }
-puts "eco: $swapped cells swapped in $round rounds, $refused refused alone, [dict size $twins] candidates left"
+puts "eco: [dict size $twins] SLVT cells left outside the clock tree"
+set twins_left {}
+dict for {name entry} [recover "SLVT to RVT" 1 1] {
+  lassign $entry inst master
+  set twin [twin_of $master L]
+  if {$twin ne ""} {
+    dict set twins_left $name [list $inst $master $twin]
+  }
+}
+set twins $twins_left
+recover "SLVT to LVT" 1 1
 
 describe end
 if {![within_limits $setup_floor]} {
