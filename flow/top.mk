@@ -226,6 +226,11 @@ top-operand-hold: $(TOP_FINAL_STAMP)
 		END { if (bad || n < 1000) { print "operand_hold: FAIL, " n " ports joined"; exit 1 } \
 		printf "operand_hold: %d inputs, route to routed hold difference mean %.1f ps, largest %.1f ps at %s\n", n, sum / n, max, port }'
 
+# Worst port slacks of the closed top by port group, from the tables of its last sign-off run
+.PHONY: top-port-slack
+top-port-slack:
+	python3 $(TOP_ROOT)/flow/scripts/port_slack.py $(TOP_ROOT)/build/signoff/vmu_top/timing
+
 # Wire of the core_clk trunk, net by net and layer by layer, after the clock tree stage
 .PHONY: top-trunk-wire
 top-trunk-wire: $(TOP_CTS_STAMP)

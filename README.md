@@ -191,6 +191,7 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 | `make handoff` | GDS, LEF, Liberty (one view a corner), netlist, sign-off's SPEF at SS, TT and FF, and SDC of both levels, as closed and after leakage recovery, each variant with its own views, in `build/handoff`, with a manifest in each folder; run it after `make signoff` |
 | `make leakage` | Leakage of each level's own standard cells, closed and recovered, at SS, TT and FF |
 | `make top-trunk-wire` | Wire of each core_clk trunk net by layer, from the tree stage's database |
+| `make top-port-slack` | Worst setup at SS and hold at FF of each port group of the closed top in the func mode, read from the tables of the top's last sign-off run |
 | `make top-operand-hold` | Worst hold at FF of every operand input on the global route and on the routed base top, and the difference port by port, for the operand guard |
 | `make top-clock-leaves` | Clock leaves of the closed top on sign-off's extraction: driver to sink centroid and clock-pin slew at SS and TT |
 | `make scan-shift` | Shift through all 16 chains of the final netlists (`scan-shift-selftest` shows it failing) |
