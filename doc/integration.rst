@@ -395,7 +395,10 @@ then deletes ``build/handoff`` and writes one folder for each variant and level,
 that gives each file's size and SHA-256, the database it was taken from and the commit that built
 it. The closed variant is a level as routed and closed. The recovered variant is the same level
 after its leakage recovery, which swaps cells to RVT in place and keeps the clock tree, the cells
-between the data ports and the first or last registers, the placement and the wiring. The trees of
+between the data ports and the first or last registers, the placement and the wiring. From release
+1.1 it then tries every SLVT cell left outside the clock tree, the port cones' included, for RVT
+and then LVT, so the recovered top's port paths can differ from the closed top's by those swaps
+(the tile has no SLVT cell). The trees of
 scan_en and scan_mode are swapped too, so the recovered tile's views differ from the closed ones
 on those pins (scan_en setup at SS 176.1 ps closed, 256.8 ps recovered, R31). The
 recovered top holds the recovered tile in all sixteen slots and is timed with its views.

@@ -772,4 +772,5 @@ LVT is the main flavour. SLVT is allowed on at most 25% of the cells of each lev
 the share after every stage and fails above it. Synthesis maps in LVT alone, because given all three
 flavours it chose SLVT for about 60% of the tile's cells. Repair may then use RVT and SLVT. The leakage
 recovery is an ECO on the closed, routed database that swaps cells to RVT by slack until RVT is at
-least 35% of each level's cells, with the same limits and a frozen placement and routing.
+least 35% of each level's cells, with the same limits and a frozen placement and routing. It then
+tries each SLVT cell left outside the clock tree for RVT and else LVT.

@@ -43,3 +43,5 @@ repository that the run used.
    R33, both, "make signoff in one piece from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release), then make handoff", "e896528 (release 1.0)", "tile +88.6, top +44.6 (sign-off SS)", 0, "tile +6.2, top +0.1 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, every figure equal to R31's", Fifth full sign-off run from a clean checkout
    R34, top, "trunk-only global and detailed routes and reads of the trunk's extraction on R33's tree (scratch sessions)", 5a0bdc9 with trial scripts, n/a, n/a, n/a, 0 (trunk alone), "0 after the second pass at 32 nm; 29 after the first at 160 nm", "25 trunk nets, 1,631 um", Routed clock trunk of the top
    R35, top, "tree and global route from R33's placement in four starts, detailed route, closure ECO, timing sign-off (--only timing) and leakage recovery (scratch)", "985c370 in its working state (trunk_route.tcl before the layer-setting fix, applied to the database by hand)", "+50.2 (sign-off SS)", 0, "+3.0 (sign-off FF)", 0, "0 (router)", "25,215 cells, 2,191 hold buffers (R33: 26,772 and 3,756), leakage 413.5 uW (R33: 407.7)", Routed clock trunk of the top
+   R36, both, "make signoff from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release); stopped in the top's tree stage, then that stage alone again in the same build after the fix", "a8526fe, then 4ce47f0 for the tree stage", n/a, n/a, n/a, n/a, "0 (trunk alone)", "tile stages equal to R33's; tree stage error: the platform's fastroute.tcl read MIN_ROUTING_LAYER, which ORFS clears before the tree stage; after the fix the trunk was 1,658.1 um as in R35", Sixth full sign-off run from a clean checkout
+   R37, top, "leakage probes (scratch): recovery variants on R35's closed top, global route variants from R35's tree", "508fb64 and trial scripts", "-83.0 to +16.5 (global route variants, flow)", n/a, "+5.0 (flow)", n/a, n/a, "best closed 402.3 uW at the global route (setup not met), best recovered 267.2 uW (R33: 407.7 and 266.3)", Leakage of the top in release 1.1
