@@ -56,7 +56,7 @@ vmu_top,bench_rate_run12,0.8614
 vmu_top,bench_rate_run16,1
 vmu_top,bench_rate_run64_demand,0.9552
 vmu_top,bench_rate_run8,0.6724
-vmu_top,cell_area_um2,4500.04
+vmu_top,cell_area_um2,4388.36
 vmu_top,core_area_um2,98972.1
 vmu_top,die_area_um2,99821.7
 vmu_top,excepted_endpoints,464
@@ -80,7 +80,7 @@ vmu_top_eco,bench_rate_run12,0.8614
 vmu_top_eco,bench_rate_run16,1
 vmu_top_eco,bench_rate_run64_demand,0.9552
 vmu_top_eco,bench_rate_run8,0.6724
-vmu_top_eco,cell_area_um2,4500.04
+vmu_top_eco,cell_area_um2,4388.36
 vmu_top_eco,core_area_um2,98972.1
 vmu_top_eco,die_area_um2,99821.7
 vmu_top_eco,excepted_endpoints,464

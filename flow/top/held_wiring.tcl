@@ -5,7 +5,50 @@
 # written out, because the router reads every guide as a net to route. The router also drops the
 # regular wires of every net, special or not, so each held wire is detached from its net until
 # release_wiring puts it back.
+# The router's patches (the rectangles that it adds for the minimum-area rule) are left out by the
+# path iterator, so a held net would reach the router without them and other wires could be put
+# against them. They are read from the wire's own codes: a path with its layer, one point, and the
+# rectangle as offsets from that point. A rectangle anywhere else in a wire stops the stage.
+proc wire_patches { wire layers } {
+  set patches {}
+  set layer ""
+  set x ""
+  set y ""
+  set entries [$wire length]
+  for { set i 0 } { $i < $entries } { incr i } {
+    set opcode [expr { [$wire getOpcode $i] & 31 }]
+    switch $opcode {
+      0 {
+        set layer [dict get $layers [$wire getData $i]]
+        set x ""
+        set y ""
+      }
+      4 { set x [$wire getData $i] }
+      5 { set y [$wire getData $i] }
+      3 - 9 - 10 - 11 - 12 - 15 - 16 - 17 {}
+      14 {
+        if { $layer == "" || $x == "" || $y == "" || $i + 3 >= $entries } {
+          utl::error FLW 997 "patch of net [[$wire getNet] getName] at entry $i is not after a path's first point"
+        }
+        lassign [lmap k {0 1 2 3} { $wire getData [expr { $i + $k }] }] dx1 dy1 dx2 dy2
+        lappend patches [list $layer [expr { $x + $dx1 }] [expr { $y + $dy1 }] \
+          [expr { $x + $dx2 }] [expr { $y + $dy2 }]]
+        incr i 3
+      }
+      default {
+        set layer ""
+      }
+    }
+  }
+  return $patches
+}
+
 proc hold_wiring { nets file_name } {
+  set layers [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    dict set layers [$layer getId] $layer
+  }
+  set patch_count 0
   set held_file [open $file_name w]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -31,6 +74,11 @@ proc hold_wiring { nets file_name } {
         }
       }
     }
+    foreach patch [wire_patches $wire $layers] {
+      lassign $patch layer x1 y1 x2 y2
+      odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 NONE
+      incr patch_count
+    }
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -45,6 +93,7 @@ proc hold_wiring { nets file_name } {
     incr entries [$wire length]
   }
   close $held_file
+  utl::info FLW 998 "held wiring: [llength $nets] nets, $patch_count patches"
   return $entries
 }
 

@@ -42,11 +42,18 @@ foreach root [list [[$block findBTerm core_clk] getNet] [[$block findBTerm fab_c
 # Trunk rule
 # The trunk keeps the default width, because M6 and M7 allow only 32 nm or 160 nm and up, and gets
 # a free track on each side (96 nm between edges) against coupling from the signals beside it.
-# The derivation is in the plan's clock section.
+# The derivation is in the plan's clock section. Below M6 the rule names the layers' own minimum
+# spacing: with no spacing given there, the detailed router added no minimum-area patch to the
+# trunk's via stacks and reported none missing, and sign-off found 100 such shapes on M2 to M6
+# and 21 V1 enclosure errors under them (R38).
 set spacing {}
-foreach name {M6 M7} {
+foreach name {M1 M2 M3 M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend spacing $name [expr { (2 * [$layer getPitch] - [$layer getWidth]) / double($dbu) }]
+  if { $name in {M6 M7} } {
+    lappend spacing $name [expr { (2 * [$layer getPitch] - [$layer getWidth]) / double($dbu) }]
+  } else {
+    lappend spacing $name [expr { [$layer getSpacing] / double($dbu) }]
+  }
 }
 create_ndr -name clk_trunk -spacing $spacing
 set rule [$block findNonDefaultRule clk_trunk]
@@ -112,6 +119,24 @@ foreach net $trunk {
 if { $unrouted > 0 } {
   utl::error FLW 955 "core_clk trunk: $unrouted nets without a wire after the detailed route"
 }
+# Minimum-area patches
+# Every trunk net reaches its driver's M1 pin through a via stack whose M2 landing (28 x 18 nm) is
+# under M2's minimum area, so a trunk without patches has skipped the rule (R38: none, and 100
+# minimum-area shapes at sign-off).
+source $::env(TOP_FLOW_DIR)/held_wiring.tcl
+set layers [dict create]
+foreach layer [$tech getLayers] {
+  dict set layers [$layer getId] $layer
+}
+set patches 0
+foreach net $trunk {
+  incr patches [llength [wire_patches [$net getWire] $layers]]
+}
+if { $patches == 0 } {
+  utl::error FLW 957 "core_clk trunk: no minimum-area patch on any of its [llength $trunk] nets"
+}
+utl::info FLW 958 "core_clk trunk: $patches minimum-area patches"
+
 set total 0.0
 set by_layer {}
 foreach name [lsort [dict keys $layer_length]] {

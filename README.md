@@ -183,7 +183,7 @@ Python 3. `signoff` is the project's sign-off: only its SIGNOFF PASS counts as s
 
 | Command | What it does |
 |---|---|
-| `make -j3 ci` | The test command, run by `.ci/run` (12.9 minutes from a clean clone of commit aaf3baa with an empty HOME on this machine; 19.8 minutes on e896528 beside run R33): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
+| `make -j3 ci` | The test command, run by `.ci/run` (13.7 minutes from a clean clone of commit c544248 with an empty HOME on this machine, beside run R38's tile stages; 19.8 minutes on e896528 beside run R33): the model's test, the four-state reset check, bench and mutants at both levels, the tile through placement with its placement, supply and floorplan checks, the top through synthesis on the placed tile's views, and `signoff run --early` on both levels |
 | `make signoff` | Both levels to GDS, `signoff run` on `signoff/vmu_tile.toml` and `signoff/vmu_top.toml`, the project's checks below, and both leakage recoveries with their own sign-off (`signoff/vmu_tile_eco.toml`, `signoff/vmu_top_eco.toml`). The tile's part runs while the top is built, and the top's recovery beside the closed top's sign-off. A miss of a check that stands in `signoff/pending` under its key lets the run go on. `SIGNOFF_ARGS=--release` holds every sign-off to the release bars |
 | `make tile-views` | The tile through routing, GDS and its LEF and Liberty views, one corner a session |
 | `make top-final` | The top through routing, GDS, the clock balance and the closure ECO, on the tile's views |
