@@ -237,7 +237,7 @@ fab_rst_n              16 fab_clk cycles
 ====================== ===================================================
 
 The interface sets no order between the two releases, because each reset acts alone. At power-up
-we assert both with both clocks running, hold them for the times above and release them. After
+the chip should assert both with both clocks running, hold them for the times above and release them. After
 core_rst_n rises, op_ready rises within five core_clk cycles, and STATUS.core_ready reads 1 at most
 five core_clk cycles plus three fab_clk cycles after the release. Until then, any AHB access that
 needs the core gets ERROR. TABLE_Q writes and reads of ID and STATUS are served as soon as

@@ -209,7 +209,7 @@ survivors, none of which any run has turned into a wrong result:
 
 * a majority bit of a carry-save level in the estimator multiplier stuck at 1
   (``estimate.levels[3].adders[0].majority[7]``). It lies in the sign-extension columns of the Booth
-  rows, where we expect it to be constant, but no proof of that has been run;
+  rows, where it is expected to be constant, but no proof of that has been run;
 * the reset term of a slot's clock gate, as at the top level;
 * the enable of the modulus input register's gate stuck at 1, which only clocks that register in
   every cycle (power only).

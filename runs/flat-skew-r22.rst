@@ -123,8 +123,8 @@ Fix
 ---
 
 Upsizing does not help on the routed database. With the routed parasitics kept, each swap below
-was timed in R29's session on R22 with ``replace_cell``, and every upsize made the late end later. We
-take this to be the larger cells' own delay and input cap, because these stages are limited by the
+was timed in R29's session on R22 with ``replace_cell``, and every upsize made the late end later. The
+likely cause is the larger cells' own delay and input cap, because these stages are limited by the
 wire's resistance, which a stronger driver does not change. A swap to SLVT keeps the footprint and
 pins, and it does bring the west half in:
 

@@ -12,8 +12,8 @@ Where the excess comes from
 
 The hold buffers that 1.1 saves are RVT BUFx2 cells of about 1 nW each at SS, so they hardly count.
 The excess is in SLVT cells. The closed R35 top has 346 SLVT cells against R33's 299, and 20 more
-BUFx12f in SLVT alone, at about 0.25 uW each, make up most of the 5.8 uW. We compared the tree
-stage's databases of R33 and R35 with the placement estimate: they time the same, because the early
+BUFx12f in SLVT alone, at about 0.25 uW each, make up most of the 5.8 uW. The tree stage's
+databases of R33 and R35, compared with the placement estimate, time the same, because the early
 balance swapped nothing and the tree's hold repair placed the same 1,301 buffers. The difference
 starts in the global route stage, whose setup repair met 49 endpoints (R33: 25), worst -154.7 ps
 (R33: -63.1 ps), nearly all on the AHB read path from ``ahb_core/request_fields`` through the
@@ -23,8 +23,8 @@ stages add nothing.
 
 On that path the net of ``place4220`` carries 12.3 fF in R35 against 5.9 fF in R33, on the flow's
 extraction of each closed top, so the route itself is longer. The read path runs east along the spine, where the trunk now holds
-M6 with a free track each side. We think the spacing rule pushed these long nets aside, but we
-did not trace their routes. On the closed top the path has room (+147.6 ps with the flow's
+M6 with a free track each side. The spacing rule may have pushed these long nets aside; their
+routes were not traced. On the closed top the path has room (+147.6 ps with the flow's
 constraints and extraction), because the global route's estimate reads it about 75 ps worse than
 the extraction does.
 
@@ -62,7 +62,7 @@ to the same figures as before, since the tile has no SLVT cell. Attempt 3 was ju
 route and not taken further: with the Vt swaps off the repair ended 83 ps short in the stage's own
 view, and the detailed route and closure ECO that would show whether sign-off's extraction closes
 it (the stage reads this path about 75 ps pessimistic) were not run. The dont_use of SLVT cells in
-the stage's hook did not stop the repair's Vt swaps into SLVT, and we did not find out why.
+the stage's hook did not stop the repair's Vt swaps into SLVT, and why was not found out.
 
 Both leakage targets of 1.1 stay open. The best closed figure is R35's 413.48 uW, and the best
 recovered figure is attempt 2's 267.23 uW on R35's closed top. Next steps, none run: route the read

@@ -1,0 +1,112 @@
+Sixth full sign-off run from a clean checkout
+=============================================
+
+Release 1.1 needs one ``make signoff`` in a fresh clone with an empty ``build/`` that gives SIGNOFF
+PASS with ``--release`` for all four configurations. Three such runs were started on this machine
+with ``make -j 2 signoff SIGNOFF_ARGS=--release``, with the thread counts of R33 (tile flow 8, top
+flow 4, the top's trunk route 10, its detailed route and closure 12, tile sign-off ``-j 4``, the
+closed top's sign-off ``-j 8`` and the recovered top's ``-j 6`` side by side).
+
+R36: stopped in the top's tree stage
+------------------------------------
+
+R36 ran commit a8526fe from 06:10 and stopped at 07:13 in the top's tree stage: the trunk route
+set the global route's layers again by sourcing the platform's ``fastroute.tcl``, which reads
+``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER``, and ORFS clears both before the tree stage.
+Commit 4ce47f0 writes the settings out (M2 to M7 at 0.25, clock layers M4 to M7). The tree stage
+alone then ran again in the same build: the trunk came out at 1,658.1 um as in R35, the early
+balance swapped nothing, the tree's repair added 1,301 hold buffers, the stage's database held the
+same masters as R35's, and the trunk's SPEF equalled R35's but for its date.
+
+R38: every stage ran, the top's routing and DRC checks failed
+-------------------------------------------------------------
+
+R38 ran commit 5b5cceb in a fresh clone from 07:34:18 and ended at 11:54:33 (4 h 20 min) with
+exit code 2.
+
+============================== ========= ========= ==================================================
+Part                           R38 ended R33 ended Result in R38
+                               (+ h:mm)  (+ h:mm)
+============================== ========= ========= ==================================================
+Tile to GDS and views          0:37      0:46      stamps equal to R33's
+Top synthesis to tree          1:02      1:09      synthesis, floorplan and placement stamps equal to
+                                                   R33's (``24d395c5``, ``6e132384``, ``b91211ce``);
+                                                   tree ``06839399``, trunk 1,658.1 um as in R35
+Tile sign-off                  0:55      1:14      SIGNOFF PASS, 27 passed (release)
+Top global route               1:12      1:39      0 overflow; 163 cells resized and 13 inserted by
+                                                   the setup repair, 887 hold buffers (as in R35)
+Tile recovery and sign-off     1:31      1:59      SIGNOFF PASS, 28 passed (release)
+Top detailed route             2:38      3:20      0 violations (86 min; R33 101)
+Clock balance and closure      2:54      3:40      no balance swap; hold repaired in func, shift and
+                                                   func again to 3 ps; 6 nets routed again
+Top recovery                   3:04      4:25      from the closure's database and the flow's
+                                                   extraction, beside the closed top's sign-off
+Top sign-off                   3:42      4:16      SIGNOFF FAIL: routing, drc, record
+Top recovery sign-off          4:08      4:59      SIGNOFF FAIL: routing, drc, record
+Project checks                 4:20      5:01      all pass
+============================== ========= ========= ==================================================
+
+Both top sign-offs failed the same three checks:
+
+- ``routing``: 100 minimum-area shapes on trunk nets (M2 41, M3 1, M4 38, M5 14, M6 6), every one
+  at a via stack of the trunk, for example ``clk_tap_1_net`` at (93.645, 96.705) um, the M1 pin of
+  the tap buffer, where the trunk goes up from M1 to M3 through VIA12 and VIA23 with nothing on M2
+  but the two vias' landings (28 x 18 nm, against M2's minimum area of 666 nm2).
+- ``drc``: 21 markers of V1.M2.EN.2 (enclosure of V1 by M2 on one side) at the same stacks.
+- ``record``: the top's cell area read 4,388.4 um2 against R31's recorded 4,500.0 um2, 2.5% under
+  it, beyond the 2% that the item allows.
+
+The flow's own reports had passed all of it: the trunk route's and the detailed route's violation
+reports were empty. The DEF of the tree stage's database shows no patch on any trunk net, and the
+routed top's DEF shows 38,753 patches on other nets. A detailed route of the trunk alone on the
+tree stage's database (scratch sessions, 10 threads) found the cause:
+
+============================================================ ==========================================
+Trunk rule in that route                                     Minimum-area patches on the trunk's wires
+============================================================ ==========================================
+``clk_trunk`` as committed: spacing on M6 and M7 only        0
+no non-default rule                                          94
+spacing on every layer, the LEF's own minimum below M6       104
+============================================================ ==========================================
+
+With a rule that names no spacing for a layer, the detailed router added no minimum-area patch on
+that net and reported none missing. Commit 8ede01f names every layer's spacing in the trunk rule
+(the same shapes are legal as before), and stops the tree stage when the trunk's wires carry no
+patch; that check fails on R38's tree database (``FLW-0957``) and passes on the scratch route above.
+The same reading showed a second gap: the routers' patches are rectangles that odb's path iterator
+skips, so the held wiring that goes to a detailed route as special wiring (the trunk, and every
+kept net in the closure ECO) went without them, and the router could put other wires against them.
+The held wiring now reads the patches from the wire's codes and holds them too (26,489 nets and
+40,244 patches on R38's routed top, 21 s).
+
+Run R40 then took the tree stage of 8ede01f again in R38's build, from R38's placement (4 threads,
+the trunk's detailed route at 10): 118 minimum-area patches on the trunk (``FLW-0958``), the trunk
+wire 1,658.1 um with the same length on every layer as before, ``make top-trunk-wire`` equal to
+R38's net by net (25 nets, 1,658.53 um), no early balance swap, and 1,301 hold buffers from the
+tree's repair, as in R35 and R38. The rule adds the patches and moves no wire.
+
+The record item is a consequence of the change itself: the routed top has 1,557 fewer cells than
+R31's. Its cell area was recorded from R38 (``signoff run --record --only placement``, both top
+configurations), which is the only figure that moved by more than 2%.
+
+Figures of R38 (not a release, since the routing and DRC checks failed):
+
+========================================== ============================== ==========================
+Figure                                     R38                            R33
+========================================== ============================== ==========================
+setup at SS, sign-off                      top +50.2 ps, recovered        +44.6 and +41.9 ps
+                                           +46.3 ps
+hold at FF, sign-off                       top +3.0 ps, recovered +3.9 ps +0.1 and +3.9 ps
+flat hold at FF, func and shift            +3.0 and +3.0 ps               +0.1 ps
+flat clock at SS                           insertion 512.7 ps, skew 54.0  575.0 and 75.9 ps
+                                           ps
+hold buffers (``hold_classes.tcl``)        tree 1,301, global route 890:  about 3,756
+                                           2,191; operand inputs 1,547    (operand inputs 3,058)
+routed cells of the top                    25,215                         26,772
+top leakage at SS (``make leakage``)       closed 413.48 uW, recovered    407.7 and 266.3 uW
+                                           267.23 uW
+idle power                                 top 13.96%; recovered top      13.74% and 13.90%
+                                           14.09%
+trunk wire                                 net by net equal to R35's
+                                           (``make top-trunk-wire``)
+========================================== ============================== ==========================
