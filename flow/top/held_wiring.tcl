@@ -94,6 +94,7 @@ proc hold_wiring { nets file_name } {
   }
   close $held_file
   utl::info FLW 998 "held wiring: [llength $nets] nets, $patch_count patches"
+  set ::held_patches $patch_count
   return $entries
 }
 

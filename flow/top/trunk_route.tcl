@@ -148,5 +148,24 @@ utl::info FLW 956 "core_clk trunk wire [format %.1f $total] um: [join $by_layer 
 # Trunk parasitics, for the early balance
 # The placement estimate times clock nets on M5 at 19 ohm/um, which put the quarter buffers' loads
 # about 70 ps late against this extraction on the first trunk route (R34).
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef -nets [lmap net $trunk { get_nets [$net getName] }] $trunk_spef
+# OpenRCX orders each net's wire again as it extracts, and drops the router's patches from it: in
+# R39 the trunk had 118 patches after its route and none in the stage's database. The extraction
+# therefore runs in a session of its own, on a copy of this database.
+set copy $::env(RESULTS_DIR)/4_trunk_extract.odb
+set script $::env(RESULTS_DIR)/4_trunk_extract.tcl
+write_db $copy
+set out [open $script w]
+puts $out [join [list \
+  [list read_db $copy] \
+  [list source $::env(TOP_FLOW_DIR)/trunk.tcl] \
+  [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+  {write_spef -nets [lmap net [trunk_nets] { get_nets [$net getName] }] $trunk_spef}] "\n"]
+close $out
+set openroad [expr { [info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad" }]
+if { [catch { exec $openroad -no_init -no_splash -exit $script >& $::env(RESULTS_DIR)/4_trunk_extract.log } message] } {
+  utl::error FLW 959 "core_clk trunk: extraction failed, see 4_trunk_extract.log: $message"
+}
+if { ![file exists $trunk_spef] || [file size $trunk_spef] == 0 } {
+  utl::error FLW 959 "core_clk trunk: extraction wrote no $trunk_spef"
+}
+file delete $copy
