@@ -47,3 +47,4 @@ repository that the run used.
    R37, top, "leakage probes (scratch): recovery variants on R35's closed top, global route variants from R35's tree", "508fb64 and trial scripts", "-83.0 to +16.5 (global route variants, flow)", n/a, "+5.0 (flow)", n/a, n/a, "best closed 402.3 uW at the global route (setup not met), best recovered 267.2 uW (R33: 407.7 and 266.3)", Leakage of the top in release 1.1
    R38, both, "make signoff from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release): every stage ran; both top sign-offs failed routing, drc and record", 5b5cceb, "tile +88.6, top +50.2 (sign-off SS)", 0, "tile +6.2, top +3.0 (sign-off FF)", 0, "0 (router); sign-off: 100 minimum-area shapes and 21 V1.M2.EN.2 markers on trunk nets", "25,215 cells, 2,191 hold buffers, 4 h 20 min", Sixth full sign-off run from a clean checkout
    R40, top, "trunk-alone detailed routes with three trunk rules on R38's tree (scratch sessions), then the tree stage of 8ede01f again from R38's placement in R38's build", "5b5cceb with trial scripts, then 8ede01f", n/a, n/a, n/a, n/a, "0 (trunk alone); minimum-area patches 0, 94 and 104 by rule", "118 patches, trunk net by net equal to R38's, 1,301 hold buffers", Sixth full sign-off run from a clean checkout
+   R39, both, "make signoff from a fresh clone with an empty build (release bars); both tile sign-offs passed; stopped in the top's detailed route, whose hook found the trunk without patches", 8ede01f, "tile +88.6 (sign-off SS)", 0, "tile +6.2 (sign-off FF)", 0, n/a, "tree stage equal to R40's; 887 hold buffers at the global route; trunk patches 118 after its route, 0 in the stage's database", Sixth full sign-off run from a clean checkout

@@ -83,7 +83,8 @@ Run R40 then took the tree stage of 8ede01f again in R38's build, from R38's pla
 the trunk's detailed route at 10): 118 minimum-area patches on the trunk (``FLW-0958``), the trunk
 wire 1,658.1 um with the same length on every layer as before, ``make top-trunk-wire`` equal to
 R38's net by net (25 nets, 1,658.53 um), no early balance swap, and 1,301 hold buffers from the
-tree's repair, as in R35 and R38. The rule adds the patches and moves no wire.
+tree's repair, as in R35 and R38. The rule adds the patches and moves no wire. The stage's database
+kept none of them, which R39 found (below).
 
 The record item is a consequence of the change itself: the routed top has 1,557 fewer cells than
 R31's. Its cell area was recorded from R38 (``signoff run --record --only placement``, both top
@@ -110,3 +111,25 @@ idle power                                 top 13.96%; recovered top      13.74%
 trunk wire                                 net by net equal to R35's
                                            (``make top-trunk-wire``)
 ========================================== ============================== ==========================
+
+R39: stopped in the detailed route
+----------------------------------
+
+R39 ran commit 8ede01f in a fresh clone from 14:56:57. The tile's stamps and verdicts came out as
+in R38 (tile sign-off PASS, 27 passed, and tile recovery sign-off PASS, 28 passed, both with
+``--release``); the top's synthesis, floorplan and placement stamps equal R33's, and the tree stage
+(ended 16:19) wrote the same stamp as R40 (``bfd70df8``), a trunk equal to R40's net by net, no
+early balance swap and 1,301 hold buffers. The global route stage ended at 16:31 with the same
+repair as R38 (163 cells resized, 887 hold buffers). The detailed route's hold hook then reported
+``held wiring: 25 nets, 0 patches``: the trunk had lost its 118 patches. Read back, the tree
+stage's ``4_1_cts.odb`` and ``4_cts.odb`` and the global route's ``5_1_grt.odb`` hold none.
+
+The cause is the trunk's extraction at the end of the trunk route, which the early balance reads.
+OpenRCX orders each net's wire again as it extracts and drops the patches: on the scratch route of
+R40 the trunk's 104 patches fell to 0 across one ``extract_parasitics``. The run was stopped at
+17:06 in the detailed route, since the top would have failed as R38 did. Commit 6824be2 runs
+that extraction in a session of its own on a copy of the stage's database (on the scratch route:
+104 patches before and after, the same 25 trunk nets in the SPEF and the same 25 RCX-0046
+warnings as the stage's own extraction), and the detailed route's hold hook stops on a trunk
+without patches (``FLW-0964``).
+

@@ -14,8 +14,9 @@ from a clean checkout). R33 ran one `make -j 2 signoff SIGNOFF_ARGS=--release` i
 that commit with an empty `build/` and gave SIGNOFF PASS under the release bars (`signoff run
 --release`) for `vmu_tile`, `vmu_tile_eco`, `vmu_top` and `vmu_top_eco`; every project check
 passed and `signoff/pending` is empty. The commits after it change the top's clock trunk, its hold
-repair and the order of the recovery for release 1.1 (below). They have not yet been through a full
-`make signoff`, so release 1.0 stays the signed-off state, and it builds from its own commit.
+repair and the order of the recovery for release 1.1 (below). No full `make signoff` of them has
+yet given SIGNOFF PASS at the top, so release 1.0 stays the signed-off state, and it builds from
+its own commit.
 
 ## Release 1.0
 
@@ -35,7 +36,7 @@ the tile's report while a second tile run was rewriting it; commit 433110c makes
 sign-off wait for the tile's runs, and in R33 it passed at its first run. `runs/signoff.csv` holds
 R31's figures, which equal R33's; each release run compared its figures with it and passed.
 
-## Release 1.1 (in progress)
+## Release 1.1 (not yet signed off)
 
 Release 1.1 routes the top's core_clk trunk by itself once the tree's topology is final, on M6
 and M7 with a free track on each side of every trunk wire, and holds it through the later
@@ -44,34 +45,53 @@ top). It also balances the tree once more on the trunk's extraction before the t
 repair, repairs hold in both modes to 3 ps in the closure ECO, gives the post-route balance a
 60 ps goal, and builds the top's leakage recovery from the flow's extraction of the closed top so
 that it runs beside the closed top's sign-off. The tile, the RTL, the constraints and the
-testbench are as in release 1.0. No full `make signoff` has run on these commits yet, so the
-figures below are from scratch run R35 of the top from R33's placement (commit 985c370 in its working
-state, run record Routed clock trunk of the top), and every target of 1.1
-is open until the release run.
+testbench are as in release 1.0.
 
-| Item | R33 (release 1.0) | Target of 1.1 | R35 (scratch) |
+Three full runs of `make -j 2 signoff SIGNOFF_ARGS=--release` from fresh clones have ended
+without a release (run record Sixth full sign-off run from a clean checkout):
+
+| Run | Commit | Outcome |
+|---|---|---|
+| R36 | a8526fe | stopped in the top's tree stage (the platform's global route settings read variables that ORFS clears there); fixed in 4ce47f0 |
+| R38 | 5b5cceb | every stage ran in 4 h 20 min; tile and recovered tile SIGNOFF PASS; both top sign-offs FAIL on `routing` (100 minimum-area shapes on trunk nets), `drc` (21 V1.M2.EN.2 markers at the same via stacks) and `record` (cell area 2.5% under R31's); every project check passed |
+| R39 | 8ede01f | tile and recovered tile SIGNOFF PASS; stopped in the top's detailed route, because the trunk reached it without the patches that 8ede01f gives it |
+
+The detailed router adds no minimum-area patch on a net whose non-default rule names no spacing
+for the layer, and reports none missing; the trunk rule now names every layer's spacing (8ede01f).
+The held wiring now carries the routers' patches, which odb's path iterator hides (8ede01f), and
+the trunk's extraction runs in a session of its own, because OpenRCX drops the patches of the
+wires it extracts (6824be2). The release run of commit 6824be2, R41, started at 17:06 in a fresh
+clone; it had not ended when this README was written, so no target of 1.1 is closed by a release
+run yet. The figures below are R38's, from the run that reached the end.
+
+| Item | R33 (release 1.0) | Target of 1.1 | R38 (full run, top not signed off) |
 |---|---|---|---|
-| Hold buffers by `flow/top/hold_classes.tcl`: tree, global route, closure ECO | 1,301, 2,453, about 2 | at most 2,500 in all | 1,301, 887, 3: 2,191 |
+| Hold buffers by `flow/top/hold_classes.tcl`: tree, global route, closure ECO | 1,301, 2,453, about 2 | at most 2,500 in all | 1,301 and 890 (closure ECO not counted apart): 2,191 |
 | Operand-input class, all stages | 3,058 | at most 1,727 | 1,547 |
-| Worst hold at FF, sign-off (`--only timing`) | +0.1 ps | at least +2.0 ps | +3.01 ps (setup +50.24 ps at SS) |
-| Worst hold at FF, flat, func and shift | +0.1 ps | at least +2.0 ps | +3.0 ps in both (`make flat-timing` on the timing sign-off's extraction) |
-| Flat skew and insertion of core_clk, routed | 75.9 ps, 575.0 ps | no worse | 54.0 ps, 512.7 ps (`make flat-clock` on the timing sign-off's extraction, PASS; no balance swap needed) |
-| Trunk wire in runs from one placement | routed with the signals | the same in two runs | the same 1,658.1 um by layer in three starts; net by net the same after the detailed route as after the tree |
+| Worst hold at FF, sign-off, func and shift | +0.1 ps | at least +2.0 ps | +3.0 ps (recovered top +3.9 ps); setup +50.2 ps at SS |
+| Worst hold at FF, flat, func and shift | +0.1 ps | at least +2.0 ps | +3.0 ps in both (`make flat-timing`) |
+| Flat skew and insertion of core_clk, routed | 75.9 ps, 575.0 ps | no worse | 54.0 ps, 512.7 ps (`make flat-clock`; the post-route balance swapped nothing) |
+| Trunk wire in runs from one placement | routed with the signals | the same in two runs | net by net the same in R35, R38, R40 and R39 (25 nets, 1,658.53 um by `make top-trunk-wire`; M6 1,172.4, M7 441.5 um) |
 | Routed cells of the top | 26,772 | fewer | 25,215 |
-| Top leakage at SS, closed and recovered | 407.7 and 266.3 uW | lower | 413.5 and 272.2 uW (missed) |
-| RVT share of the recovered top | 69.7% | at least 35% | 67.5% |
-| Idle power of the recovered top | 13.90% | at most 15% | not measured |
-| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | not run; stage times below |
+| Top leakage at SS, closed and recovered (`make leakage`) | 407.7 and 266.3 uW | lower | 413.48 and 267.23 uW: missed (below) |
+| RVT share of the recovered top | 69.7% | at least 35% | 67.6% |
+| SLVT share of the closed top | 1.1% | at most 25% | 1.4% |
+| Idle power, closed and recovered top | 13.74%, 13.90% | at most 15% | 13.96%, 14.09% |
+| `make signoff` from an empty `build/` | 5 h 04 min | within 5 h | 4 h 20 min |
 
-R35's stage times against R33's on this machine: the tree stage 21 min 8 s (6 min 33 s; the
-trunk's detailed route takes about 10 min at 10 threads and the early balance's flat session 5),
-the global route stage 9 min 59 s (30 min 17 s), the detailed route 1 h 19 min 36 s (1 h 40 min
-7 s). The closure stage and the two sign-offs were not timed as in a full run, and the recovery
-now runs beside the closed top's sign-off, so the full run's time is open. The closed top's
-leakage is higher than R33's although it has 1,557 fewer cells: the global route's setup repair
-swapped the Vt of 103 cells (R33: 46), and SLVT is 1.4% of the routed base top's cells against
-1.1% (about 350 cells against 290). Why that repair found 49 setup endpoints against R33's 25 is not yet
-known.
+Stage ends in R38 against R33, from the start of `make signoff`: tile views 0:37 (0:46), top tree
+1:02 (1:09), global route 1:12 (1:39), detailed route 2:38 (3:20), closure 2:54 (3:40), top
+recovery 3:04 (4:25), top sign-off 3:42 (4:16), recovered top's sign-off 4:08 (4:59), project
+checks 4:20 (5:01). The global route stage took 10 minutes against 30 and the detailed route 86
+against 101; the recovery no longer waits for the closed top's sign-off.
+
+Both leakage targets stay open after three attempts (run record Leakage of the top in release
+1.1): the global route's setup repair swaps about 80 cells of the AHB read path to SLVT, which it
+reads about 75 ps worse than the extraction does, and the recovery keeps them. The best figures
+are 413.48 uW closed (R35 and R38) and 267.23 uW recovered (the recovery's SLVT pass of 508fb64),
+against 407.7 and 266.3 uW. A global route with the repair's Vt swaps off reached 402.33 uW but
+missed setup by 83 ps in the stage's own view and was not taken further. `signoff/pending` lists
+both under keys of the project's own.
 
 ## Targets and results
 
@@ -152,12 +172,17 @@ Open:
 
 - In release 1.0 the top's worst hold slack is +0.1 ps at FF, a scan link from bank 3's wrapper into
   lane 14's slice, and flat timing reads the same. It passes, but with no margin.
-- Release 1.1 has had no full run. Scratch run R35 of the top from R33's placement meets its
-  targets for hold buffers (2,191, operand inputs 1,547), hold (+3.0 ps at sign-off and flat),
-  clock (54.0 ps, 512.7 ps) and cells (25,215), but misses both leakage targets: 413.5 and 272.2 uW
-  against R33's 407.7 and 266.3 uW, after the global route's setup repair swapped the Vt of 103
-  cells against R33's 46 (run record Routed clock trunk of the top). The run time of the full run,
-  the idle power and the other checks of 1.1 are open.
+- Release 1.1 is not signed off. Full run R38 met its targets for hold buffers (2,191, operand
+  inputs 1,547), hold (+3.0 ps at sign-off and flat), clock (54.0 ps, 512.7 ps), cells (25,215)
+  and run time (4 h 20 min), but its top sign-offs failed on the trunk's unpatched via stacks
+  (routing and drc) and on the recorded cell area; R39 stopped in the top's detailed route on the
+  same cause; the release run R41 of 6824be2 had not ended when this was written.
+- Both leakage targets of 1.1 are missed after three attempts: 413.48 and 267.23 uW against
+  R33's 407.7 and 266.3 uW (run record Leakage of the top in release 1.1; listed in
+  `signoff/pending`).
+- The detailed router's own report passed the trunk's unpatched via stacks in R38: only sign-off's
+  routing and DRC checks saw them. The tree stage and the detailed route now stop on a trunk
+  without patches, but no project check counts minimum-area shapes on the other nets.
 - The tree stage's and the global route's hold repairs do not time the trunk on its extraction.
   Read as SPEF over the placement estimate, the extraction put repair_timing's own view out of step
   with a fresh read of the same state (R35: +5.0 ps against -76.7 ps, with no cell changed in the
@@ -167,11 +192,8 @@ Open:
 - At SS, 11 clock pins of lane 1's result buffer see up to 63.1 ps of slew. Sign-off's 60 ps limit
   is at TT, where the worst is 49.1 ps, and no limit is set at SS.
 - Run time: R33's `make signoff` took 5 h 04 min from an empty `build/` (and `make handoff` 10 min
-  more), which leaves 56 minutes of a six-hour session, 4 minutes short of the hour asked for the
-  full run. The longest parts are the top's detailed route (100 min) and, after the closure, the
-  top's sign-off, its leakage recovery (which reads that sign-off's extraction) and the recovery's
-  sign-off, one after the other (79 min, 18:15 to 19:34). A CI dry run ran beside R33 for 20
-  minutes.
+  more), 4 minutes over the five hours asked. R38, on the 1.1 flow, took 4 h 20 min; a release run
+  has not yet timed it. A CI dry run ran beside R33 for 20 minutes.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
 
