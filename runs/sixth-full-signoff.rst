@@ -133,3 +133,14 @@ that extraction in a session of its own on a copy of the stage's database (on th
 warnings as the stage's own extraction), and the detailed route's hold hook stops on a trunk
 without patches (``FLW-0964``).
 
+The two missed leakage targets stand in ``signoff/pending`` under keys of the project's own
+(``leakage-top-closed``, ``leakage-top-recovered``). To see that such rows do not hold back a
+release verdict, ``signoff run signoff/vmu_tile.toml --release`` ran once on R38's tile with those
+rows in place (scratch, ``-j 4``, 17:10 to 17:44): SIGNOFF PASS, 27 passed, as without them.
+
+R41: the release run of 6824be2
+-------------------------------
+
+R41 started at 17:06:25 in a fresh clone of commit 6824be2 with an empty ``build/``, with the same
+command and thread counts. Its tile stamps equal R38's.
+
