@@ -142,5 +142,11 @@ R41: the release run of 6824be2
 -------------------------------
 
 R41 started at 17:06:25 in a fresh clone of commit 6824be2 with an empty ``build/``, with the same
-command and thread counts. Its tile stamps equal R38's.
+command and thread counts. Its tile stamps equal R38's. The tree stage ended at 18:35 (1 h 29 min
+in, against R38's 1 h 02 min; a scratch sign-off of the tile shared the machine from 17:10 to
+17:44): 118 patches on the trunk (``FLW-0958``), still there in ``4_cts.odb``, the trunk's SPEF
+equal to R40's but for its date, no early balance swap and 1,301 hold buffers. The global route
+stage ended at 18:47 with the same repair as R38 (163 cells resized, 887 hold buffers), and the
+detailed route took the trunk as held wiring with its 118 patches (``FLW-0998``). The rest of the
+run had not ended when this record was last written.
 
