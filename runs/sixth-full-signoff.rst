@@ -147,6 +147,13 @@ in, against R38's 1 h 02 min; a scratch sign-off of the tile shared the machine 
 17:44): 118 patches on the trunk (``FLW-0958``), still there in ``4_cts.odb``, the trunk's SPEF
 equal to R40's but for its date, no early balance swap and 1,301 hold buffers. The global route
 stage ended at 18:47 with the same repair as R38 (163 cells resized, 887 hold buffers), and the
-detailed route took the trunk as held wiring with its 118 patches (``FLW-0998``). The rest of the
-run had not ended when this record was last written.
+detailed route took the trunk as held wiring with its 118 patches (``FLW-0998``), and its first pass
+found 6,335 violations as R38's did. The routed base top ended at 20:33 with 0 violations in the
+router's report and the trunk's 118 patches in ``6_final.odb`` (``clk_tap_1_net`` now has an M2
+patch on its VIA12 stack). The closure ended at 20:50: the post-route balance read 54.0 ps and
+512.7 ps and swapped nothing, the hold repair went to +3.02 ps in func, +6.75 ps in shift and
++3.02 ps in func again with 3 hold buffers, and 6 nets were routed again, all as in R38. In the
+closed top's sign-off, which started at about 20:50, the routing check had written an empty
+violation list by 21:03 (R38: 100 minimum-area shapes). The run had not ended when this record was
+last written; its DRC and verdicts are not known here.
 
