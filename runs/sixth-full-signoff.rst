@@ -156,7 +156,7 @@ patch on its VIA12 stack). The closure ended at 20:50: the post-route balance re
 closed top's sign-off, which started at about 20:50, the routing check had written an empty
 violation list by 21:03 (R38: 100 minimum-area shapes). The closed top's sign-off ended at 21:42
 with SIGNOFF PASS under the release bars, 29 passed (record included: cell area 4,388.4 um2, setup
-+51.0 ps at SS, hold +3.0 ps at FF). Of R38's V1.M2.EN.2 markers in the DRC windows, the 39 left
-were all present in R38 too and none was judged; the trunk's were gone. The recovered top's
++51.0 ps at SS, hold +3.0 ps at FF). Its drc check passed; the 39 V1.M2.EN.2 markers left in its
+windows were all in R38's windows too, and those at the trunk's via stacks were gone. The recovered top's
 sign-off and the project checks had not ended when this record was last written.
 
