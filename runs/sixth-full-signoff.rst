@@ -158,5 +158,6 @@ violation list by 21:03 (R38: 100 minimum-area shapes). The closed top's sign-of
 with SIGNOFF PASS under the release bars, 29 passed (record included: cell area 4,388.4 um2, setup
 +51.0 ps at SS, hold +3.0 ps at FF). Its drc check passed; the 39 V1.M2.EN.2 markers left in its
 windows were all in R38's windows too, and those at the trunk's via stacks were gone. The recovered top's
-sign-off and the project checks had not ended when this record was last written.
+sign-off then gave SIGNOFF PASS under the release bars, 30 passed. The project checks had not
+ended when this record was last written.
 

@@ -63,9 +63,9 @@ the trunk's extraction runs in a session of its own, because OpenRCX drops the p
 wires it extracts (6824be2). The release run of commit 6824be2, R41, started at 17:06 in a fresh
 clone. With `--release`, its tile (27 passed), recovered tile (28) and closed top (29 passed,
 21:42, setup +51.0 ps at SS, hold +3.0 ps at FF, cell area 4,388.4 um2) gave SIGNOFF PASS; the
-trunk kept its 118 patches to the closed top. The recovered top's sign-off and the project checks
-had not ended when this README was written, so R41 is not yet a release run and no target of 1.1
-is closed by one. The figures below are R38's, from the run that reached the end.
+trunk kept its 118 patches to the closed top. The recovered top's sign-off then gave SIGNOFF PASS
+with `--release` too (30 passed). The project checks had not ended when this README was written,
+so R41 is not yet a complete release run and no target of 1.1 is closed by one. The figures below are R38's, from the run that reached the end.
 
 | Item | R33 (release 1.0) | Target of 1.1 | R38 (full run, top not signed off) |
 |---|---|---|---|
