@@ -61,14 +61,14 @@ vmu_top,core_area_um2,98972.1
 vmu_top,die_area_um2,99821.7
 vmu_top,excepted_endpoints,464
 vmu_top,exceptions,16
-vmu_top,hold_slack_ns,0.0001
+vmu_top,hold_slack_ns,0.003011
 vmu_top,max_delays_ns,0.943
 vmu_top,period_ns,0.943
-vmu_top,power_mw,116.827
-vmu_top,setup_slack_ns,0.044618
+vmu_top,power_mw,116.355
+vmu_top,setup_slack_ns,0.050989
 vmu_top,synth_cells,17772
 vmu_top,timed_endpoints,34590
-vmu_top,wire_length_um,421643
+vmu_top,wire_length_um,419744
 vmu_top_eco,bench_ahb_wait_max,11
 vmu_top_eco,bench_idle_end_ns,6197.01
 vmu_top_eco,bench_idle_start_ns,5819.41
@@ -85,11 +85,11 @@ vmu_top_eco,core_area_um2,98972.1
 vmu_top_eco,die_area_um2,99821.7
 vmu_top_eco,excepted_endpoints,464
 vmu_top_eco,exceptions,16
-vmu_top_eco,hold_slack_ns,0.003929
+vmu_top_eco,hold_slack_ns,0.003936
 vmu_top_eco,max_delays_ns,0.943
 vmu_top_eco,period_ns,0.943
-vmu_top_eco,power_mw,112.371
-vmu_top_eco,setup_slack_ns,0.041931
+vmu_top_eco,power_mw,111.884
+vmu_top_eco,setup_slack_ns,0.04627
 vmu_top_eco,synth_cells,17772
 vmu_top_eco,timed_endpoints,34590
-vmu_top_eco,wire_length_um,421643
+vmu_top_eco,wire_length_um,419744

@@ -158,6 +158,21 @@ violation list by 21:03 (R38: 100 minimum-area shapes). The closed top's sign-of
 with SIGNOFF PASS under the release bars, 29 passed (record included: cell area 4,388.4 um2, setup
 +51.0 ps at SS, hold +3.0 ps at FF). Its drc check passed; the 39 V1.M2.EN.2 markers left in its
 windows were all in R38's windows too, and those at the trunk's via stacks were gone. The recovered top's
-sign-off then gave SIGNOFF PASS under the release bars, 30 passed. The project checks had not
-ended when this record was last written.
+sign-off then gave SIGNOFF PASS under the release bars, 30 passed, at 22:09.
+
+R41 was cut off at about 22:18, when the machine's session ended, in the middle of the project
+checks. In the recovered top's part the RVT share check had passed (67.6% of 25,215 cells) and the
+idle power check had not run; the part with the four-state reset check, the scan shift, flat timing,
+flat clock and the targets had written no status. R41 has no exit code and is not a release run.
+Its four sign-off reports are complete, and both top configurations were recorded on its databases
+(``signoff run --record --only bench,constrained,exceptions,placement,power,routing,size,slack``,
+``-j 4``, 22:24 to 22:55, beside R42): ``runs/signoff.csv`` now
+holds R41's setup, hold, power and wire length for ``vmu_top`` and ``vmu_top_eco``, in place of
+R31's. The tile's rows stay R31's, which R38 and R41 repeated.
+
+The trunk read 1,658.12 um in R41's tree database against 1,658.53 um in R35 to R40, with up to
+0.09 um less on single nets (``clk_quarter_0_net`` 209.75 against 209.84 um). One
+``extract_parasitics`` on a copy of R41's ``4_cts.odb``, written back, makes ``make top-trunk-wire``
+read R39's figures net by net. The earlier runs read a database written after the in-session
+extraction, which encodes the wires anew, so the 0.41 um lies in that encoding and not in the route.
 
