@@ -72,16 +72,17 @@ RV11-2       The operand buffers are set mostly by the     medium   The 1.1 targ
              without the detour, still took 1,727.                  measured on the routed trunk.         20 ps; operand inputs 1,547)
 RV11-3       The worst hold path (scan link from bank 3's  high     The closure ECO repairs hold in both  Runs R34 (the repair alone on R33's
              wrapper to lane 14's slice) lies on the                modes to 3 ps on the flow's           closed top: +0.10 to +3.11 ps), R35
-             east half, which the detour hardly moved,              extraction.                           (timing sign-off +3.0 ps) and R38
-             and the closure ECO repairs hold in the                                                      (sign-off +3.0 ps at FF in func and
-             functional mode only, to 0 ps.                                                               shift, flat +3.0 ps in both); a
-                                                                                                          release run of 1.1 is open
-RV11-4       The recovered top reads sign-off's SPEF of    medium   The recovery reads the flow's         Run R38 (the recovery ended 10 min
-             the closed top, so the 79 minutes after the            extraction of the closed top and      after the closure, beside the closed
-             closure run one after another.                         runs beside the closed top's          top's sign-off; the whole run took
-                                                                    sign-off (8 and 6 jobs).              4 h 20 min against R33's 5 h 04 min);
-                                                                                                          a release run of 1.1 is open
-RV11-5       The post-route clock balance stops at 80 ps   medium   Its goal is 60 ps, and the flat       Run R35 (routed top at 54.0 ps, no
-             and cannot fail, above the 75.9 ps that 1.1            clock check judges the result.        swap needed; flat clock check PASS);
-             must hold.                                                                                   a run that needs the goal is open
+             east half, which the detour hardly moved,              extraction.                           (timing sign-off +3.0 ps), R38 and
+             and the closure ECO repairs hold in the                                                      the release run R42 (sign-off +3.0
+             functional mode only, to 0 ps.                                                               ps at FF in func and shift, flat
+                                                                                                          +3.0 ps in both)
+RV11-4       The recovered top reads sign-off's SPEF of    medium   The recovery reads the flow's         Release run R42 (the recovery ended
+             the closed top, so the 79 minutes after the            extraction of the closed top and      11 min after the closure, beside the
+             closure run one after another.                         runs beside the closed top's          closed top's sign-off; the whole run
+                                                                    sign-off (8 and 6 jobs).              took 4 h 26 min against R33's
+                                                                                                          5 h 04 min)
+RV11-5       The post-route clock balance stops at 80 ps   medium   Its goal is 60 ps, and the flat       Runs R35 and R42 (routed top at 54.0
+             and cannot fail, above the 75.9 ps that 1.1            clock check judges the result.        ps, no swap needed; flat clock check
+             must hold.                                                                                   PASS); a run that needs the goal is
+                                                                                                          open
 ============ ============================================= ======== ===================================== =========================================

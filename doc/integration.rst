@@ -21,47 +21,45 @@ Release 1.1 figures
 
 Release 1.1 changes only the top's clock trunk, hold repair and recovery order; the outline, pins,
 budgets, constraints and the tile are those of release 1.0, and the sections below keep release
-1.0's figures. Release 1.1 has no signed-off run yet. The figures in this section come from run
-R38, a full ``make signoff`` of the 1.1 flow whose top sign-offs failed only on the trunk's
-unpatched via stacks (routing and DRC) and on the recorded cell area, not on timing or clocks;
-the release run R41 had not ended when this was written.
+1.0's figures. The figures in this section come from run R42, the release run of 1.1, whose
+four sign-off reports equal R41's.
 
-.. csv-table:: Worst slack at the ports, func mode, release 1.1 candidate (ps)
+.. csv-table:: Worst slack at the ports, func mode, release 1.1 (ps)
    :header: "Ports", "Setup at SS", "Hold at FF", "Hold at FF, release 1.0 (R31)", "Run"
 
-   "op_data", "+160.1", "+5.3", "+9.7", R38
-   "op_cmd, op_valid", "+65.1", "+22.4", "+44.9", R38
-   "res_ready", "+50.2", "+34.6", "+46.6", R38
-   "AHB-Lite inputs, fab_rst_n", "+364.9", "+11.7", "+11.8", R38
-   "scan_in[1] to scan_in[15]", "+124.2", "+8.5", "+15.5", R38
-   "scan_in[0]", "+1,410.9", "+32.3", "+32.2", R38
-   "res_data", "+225.3", "+47.7", "+43.7", R38
-   "res_valid, op_ready", "+278.7", "+76.9", "+75.0", R38
-   "AHB-Lite outputs", "+832.9", "+37.9", "+38.0", R38
-   "core_rst_n (max delay)", "+897.5", "n/a", "n/a", R38
+   "op_data", "+160.8", "+5.3", "+9.7", R42
+   "op_cmd, op_valid", "+65.8", "+22.4", "+44.9", R42
+   "res_ready", "+51.0", "+34.6", "+46.6", R42
+   "AHB-Lite inputs, fab_rst_n", "+364.9", "+11.7", "+11.8", R42
+   "scan_in[1] to scan_in[15]", "+124.9", "+8.5", "+15.5", R42
+   "scan_in[0]", "+1,410.9", "+32.3", "+32.2", R42
+   "res_data", "+224.6", "+47.7", "+43.7", R42
+   "res_valid, op_ready", "+278.0", "+76.9", "+75.0", R42
+   "AHB-Lite outputs", "+833.0", "+38.0", "+38.0", R42
+   "core_rst_n (max delay)", "+897.4", "n/a", "n/a", R42
 
 These are ``make top-port-slack`` on the closed top's sign-off tables. The operand inputs keep
 less hold margin than in release 1.0 (+5.3 ps against +9.7 ps) with about half its operand hold
 buffers (1,547 against 3,058, ``flow/top/hold_classes.tcl``), while the worst hold slack over all
 paths rose from +0.1 to +3.0 ps.
 
-.. csv-table:: core_clk insertion and skew, release 1.1 candidate (ps)
+.. csv-table:: core_clk insertion and skew, release 1.1 (ps)
    :header: "Measure", "Mode", "Corner", "Registers", "Min", "Mean", "Max", "Spread", "Run"
 
-   "Flat, late and derated, every register", func, SS, "33,148", 458.7, 487.8, 512.7, 54.0, R38
-   "Flat, tiles' flip-flops", func, SS, "26,320", 463.2, n/a, 512.7, 49.5, R38
-   "Flat, top flip-flops", func, SS, "6,808", 458.7, 482.4, 508.3, 49.6, R38
-   "Flat, SRAM clock pins", func, SS, 4, 488.6, 499.3, 512.2, 23.6, R38
-   "Sign-off, mean arrival at the top's registers", "func, shift", SS, "7,021 pins", n/a, 448.6, n/a, 72.5, R38
-   "Sign-off, mean arrival at the top's registers", "func, shift", TT, "7,021 pins", n/a, 341.6, n/a, n/a, R38
-   "Sign-off, mean arrival at the top's registers", "func, shift", FF, "7,021 pins", n/a, 281.4, n/a, n/a, R38
+   "Flat, late and derated, every register", func, SS, "33,148", 458.7, 487.8, 512.7, 54.0, R42
+   "Flat, tiles' flip-flops", func, SS, "26,320", 463.3, n/a, 512.7, 49.4, R42
+   "Flat, top flip-flops", func, SS, "6,808", 458.7, 482.4, 508.3, 49.6, R42
+   "Flat, SRAM clock pins", func, SS, 4, 488.6, 499.3, 512.2, 23.6, R42
+   "Sign-off, mean arrival at the top's registers", "func, shift", SS, "7,021 pins", n/a, 448.6, n/a, n/a, R42
+   "Sign-off, mean arrival at the top's registers", "func, shift", TT, "7,021 pins", n/a, 341.6, n/a, n/a, R42
+   "Sign-off, mean arrival at the top's registers", "func, shift", FF, "7,021 pins", n/a, 281.4, n/a, n/a, R42
 
 Against release 1.0 (R31: flat insertion 575.0 ps, skew 75.9 ps) the trunk routed on M6 and M7
 brings the flat insertion down by 62 ps and the skew by 22 ps, and the sign-off mean arrival at SS
 from 488.6 to 448.6 ps. A chip that balances its neighbours against the mean arrival (section
 Balancing the neighbours) uses the 1.1 figures with a 1.1 layout. The port registers stay within
 18.2 ps of the mean at SS (limit 47.15 ps), and the worst clock-pin slew at TT is 45.1 ps
-(limit 60 ps). The recovered top's figures differ from these by at most 0.1 ps in arrival (R38).
+(limit 60 ps). The recovered top's figures differ from these by at most 0.1 ps in arrival (R42).
 
 Outline and pins
 ----------------

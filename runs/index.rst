@@ -48,3 +48,5 @@ repository that the run used.
    R38, both, "make signoff from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release): every stage ran; both top sign-offs failed routing, drc and record", 5b5cceb, "tile +88.6, top +50.2 (sign-off SS)", 0, "tile +6.2, top +3.0 (sign-off FF)", 0, "0 (router); sign-off: 100 minimum-area shapes and 21 V1.M2.EN.2 markers on trunk nets", "25,215 cells, 2,191 hold buffers, 4 h 20 min", Sixth full sign-off run from a clean checkout
    R40, top, "trunk-alone detailed routes with three trunk rules on R38's tree (scratch sessions), then the tree stage of 8ede01f again from R38's placement in R38's build", "5b5cceb with trial scripts, then 8ede01f", n/a, n/a, n/a, n/a, "0 (trunk alone); minimum-area patches 0, 94 and 104 by rule", "118 patches, trunk net by net equal to R38's, 1,301 hold buffers", Sixth full sign-off run from a clean checkout
    R39, both, "make signoff from a fresh clone with an empty build (release bars); both tile sign-offs passed; stopped in the top's detailed route, whose hook found the trunk without patches", 8ede01f, "tile +88.6 (sign-off SS)", 0, "tile +6.2 (sign-off FF)", 0, n/a, "tree stage equal to R40's; 887 hold buffers at the global route; trunk patches 118 after its route, 0 in the stage's database", Sixth full sign-off run from a clean checkout
+   R41, both, "make signoff from a fresh clone with an empty build (release bars): all four sign-offs passed; cut off in the project checks when the machine's session ended; then --record of both top configurations on its databases", 6824be2, "tile +88.6, top +51.0 (sign-off SS)", 0, "tile +6.2, top +3.0 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, 25,215 cells, 2,191 hold buffers, trunk 118 patches", Sixth full sign-off run from a clean checkout
+   R42, both, "make signoff in one piece from a fresh clone with an empty build (make -j 2 signoff SIGNOFF_ARGS=--release), then make handoff", "473c5c8 (release 1.1)", "tile +88.6, top +51.0 (sign-off SS)", 0, "tile +6.2, top +3.0 (sign-off FF)", 0, "0 (router, both levels; sign-off deck 0)", "SIGNOFF PASS at all four, 25,215 cells, 2,191 hold buffers, 4 h 26 min", Sixth full sign-off run from a clean checkout

@@ -176,3 +176,60 @@ The trunk read 1,658.12 um in R41's tree database against 1,658.53 um in R35 to 
 read R39's figures net by net. The earlier runs read a database written after the in-session
 extraction, which encodes the wires anew, so the 0.41 um lies in that encoding and not in the route.
 
+
+R42: the release run of 1.1
+---------------------------
+
+R42 ran commit 473c5c8 (6824be2 with records and documents only) in a fresh clone with an empty
+``build/``, with the same command and thread counts, from 22:22:51 to 02:48:44 on the next day
+(4 h 26 min), with exit code 0. For the first 31 minutes the top's ``--record`` of R41 above
+shared the machine.
+
+============================== ========= ========= ==================================================
+Part                           R42 ended R33 ended Result in R42
+                               (+ h:mm)  (+ h:mm)
+============================== ========= ========= ==================================================
+Tile to GDS and views          0:33      0:46      stamps equal to R33's
+Tile sign-off                  0:55      1:14      SIGNOFF PASS, 27 passed (release)
+Top synthesis to tree          1:05      1:09      stamps equal to R41's; 118 trunk patches
+Top global route               1:15      1:39      163 cells resized, 887 hold buffers
+Tile recovery and sign-off     1:32      1:59      SIGNOFF PASS, 28 passed (release)
+Top detailed route             2:45      3:20      0 violations (90 min)
+Clock balance and closure      2:59      3:40      no balance swap; 3 hold buffers
+Top recovery                   3:11      4:25      beside the closed top's sign-off
+Top sign-off                   3:45      4:16      SIGNOFF PASS, 29 passed (release)
+Top recovery sign-off          4:13      4:59      SIGNOFF PASS, 30 passed (release)
+Project checks                 4:26      5:01      all pass
+============================== ========= ========= ==================================================
+
+Every stage stamp of the tile and the top flow equals R41's. The two recoveries' stamps differ,
+since each hashes a SPEF, which carries a date, and the top's stamp follows the tile's. The four sign-off reports equal R41's figure by figure
+and item by item, but for the RTL simulation's run time, and the 94 rows of ``runs/signoff.csv``
+equal R42's reports. ``make top-trunk-wire`` reads R41's trunk net by net (25 nets, 1,658.12 um),
+which meets the target of the same trunk in two runs from one placement. ``make handoff`` then ran
+on R42's databases in 8 minutes, with ``make leakage``.
+
+========================================== ============================== ==========================
+Figure                                     R42 (release 1.1)              R33 (release 1.0)
+========================================== ============================== ==========================
+setup at SS, sign-off                      top +51.0 ps, recovered        +44.6 and +41.9 ps
+                                           +46.3 ps
+hold at FF, sign-off, func and shift       top +3.0 ps, recovered +3.9 ps +0.1 and +3.9 ps
+flat hold at FF, func and shift            +3.0 and +3.0 ps               +0.1 ps
+flat setup at SS                           +44.0 ps                       +36.5 ps
+flat clock at SS                           insertion 512.7 ps, skew 54.0  575.0 and 75.9 ps
+                                           ps
+hold buffers (``hold_classes.tcl``)        tree 1,301, global route 887,  about 3,756
+                                           closure 3: 2,191; operand      (operand inputs 3,058)
+                                           inputs 1,547
+routed cells of the top                    25,215                         26,772
+top leakage at SS (``make leakage``)       closed 413.48 uW, recovered    407.7 and 266.3 uW
+                                           267.10 uW
+idle power                                 top 13.96%; recovered top      13.74% and 13.90%
+                                           14.09%
+RVT share of the recovered top             67.6%                          69.7%
+SLVT share of the top, every stage         at most 1.4%                   at most 1.1%
+========================================== ============================== ==========================
+
+Both leakage figures stay over release 1.0's and stand in ``signoff/pending``; no sign-off limit
+covers them, and the release verdicts are SIGNOFF PASS at all four configurations.
