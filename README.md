@@ -70,8 +70,8 @@ Both leakage targets stay open after three attempts (run record Leakage of the t
 1.1): the global route's setup repair swaps about 80 cells of the AHB read path to SLVT, which it
 reads about 75 ps worse than the extraction does, and the recovery keeps them. The best figures
 are 413.48 uW closed (R35, R38, R42) and 267.10 uW recovered (R42; R38 267.23 uW), against 407.7
-and 266.3 uW. A global route with the repair's Vt swaps off
-reached 402.33 uW but missed setup by 83 ps in the stage's own view and was not taken further.
+and 266.3 uW. A global route with the repair's Vt swaps off reached 402.33 uW but missed setup by
+83 ps in the stage's own view and was not taken further.
 `signoff/pending` lists both under keys of the project's own.
 
 ## Release 1.0
