@@ -300,7 +300,8 @@ Accumulators                        0                                      kept
 Resident modulus sets               none                                   kept
 ERROR, CONTROL                      reset values                           kept
 Staging register                    kept                                   cleared
-AHB access in progress              ERROR if it needs the core             abandoned, no response
+AHB access in progress              ERROR if it needs the core, OKAY if    abandoned, no response
+                                    its acknowledge was seen first
 TABLE_MU commit in progress         whole or not at all                    whole or not at all
 op_ready                            0 until the core leaves reset          unchanged
 =================================== ====================================== ===============================

@@ -91,7 +91,9 @@ are both 1. While res_valid is 1 and res_ready is 0, res_valid stays 1 and res_d
 res_data is undefined while res_valid is 0.
 
 The receiver may hold res_ready low for any time. No result is lost or repeated. Once the unit's
-result storage is full it stops taking operations (op_ready falls) until results are taken.
+result storage is full, MAC and LOAD operations are still taken, because they return no result word.
+The next MUL or DRAIN stops the lanes before its result, and op_ready then falls until results are
+taken.
 
 Modulus sets and throughput
 ---------------------------
@@ -113,10 +115,11 @@ AHB-Lite slave
 --------------
 
 The slave follows AHB-Lite on fab_clk. It takes an address phase when ahb_hsel, ahb_htrans[1] and
-ahb_hready are 1. IDLE and BUSY transfers get a zero-wait OKAY. Only word transfers
-(ahb_hsize = 3'b010, ahb_haddr[1:0] = 0) are accepted. Every other transfer, and every transfer named
-as an error below, gets the two-cycle ERROR response and changes nothing. SEQ and NONSEQ transfers are
-handled alike.
+ahb_hready are 1. IDLE and BUSY transfers get a zero-wait OKAY. While the slave has no data phase of
+its own, and from the first fab_clk edge of a fab reset, ahb_hreadyout is 1 and ahb_hresp is 0. Only
+word transfers (ahb_hsize = 3'b010, ahb_haddr[1:0] = 0) are accepted. Every other transfer, and every
+transfer named as an error below, gets the two-cycle ERROR response and changes nothing. SEQ and
+NONSEQ transfers are handled alike.
 
 Address map
 ~~~~~~~~~~~
@@ -144,8 +147,8 @@ The table stores each entry as one 64-bit word {mu, q}, so an entry is written i
    It completes with no wait state and does not need the core. A later TABLE_Q write replaces the
    staged value.
 2. A write to TABLE_MU of entry n commits {mu, staged q} to the table when the staging register is
-   valid and holds entry n, and then clears STATUS.staged_valid. Otherwise it gets ERROR and neither
-   the table nor the staging register changes.
+   valid and holds entry n, and then clears STATUS.staged_valid, so a STATUS read in the next address
+   phase reads 0. Otherwise it gets ERROR and neither the table nor the staging register changes.
 
 Software therefore writes q and then mu of each entry in turn. Writing q of lanes 0 to 15 and then mu
 of lanes 0 to 15 gets ERROR on the first 15 mu writes.
@@ -172,9 +175,12 @@ Core access during a core reset
 
 STATUS.core_ready is 1 when the core domain is out of reset as seen from the fab_clk domain. While it
 is 0, every access that needs the core (TABLE_MU writes, table reads, ERROR and CONTROL) gets ERROR
-and changes nothing. An access that is waiting when the core enters reset ends with ERROR, and a
-TABLE_MU write then is either committed whole or not at all. TABLE_Q writes, ID and STATUS are
-served as usual.
+and changes nothing. An access that is waiting when the core enters reset ends with ERROR, unless
+the core had already served it and the slave has seen its acknowledge. It then ends with OKAY, and a
+read returns the value from before the reset (a CONTROL read can return 0 although the reset has set
+idle_gating to 1). A TABLE_MU write that ends with ERROR is either committed whole or not at all, and
+it leaves the staging register and STATUS.staged_valid as they were, so software can repeat the
+TABLE_MU write alone. TABLE_Q writes, ID and STATUS are served as usual.
 
 Registers
 ---------
@@ -183,9 +189,11 @@ ERROR.cmd_reserved is set when an operation is accepted with a nonzero reserved 
 bit 0 clears it. A core reset clears it.
 
 CONTROL.idle_gating enables the closing of each lane's clock while no operation is in flight. With it
-at 0 the lane clocks run while the lanes are idle too. It changes power only: the clock stop that
-holds the lanes under result back-pressure, and the gates of every stored value, work at either
-setting. A core reset sets it to 1.
+at 0 the lane clocks run while the lanes are idle too. With it at 1, idle lanes take one cycle to
+wake. An operation that finds them idle, and one accepted right behind it, leave 19 cycles after they
+were accepted instead of 18, and op_ready is 0 in the cycle after the second is taken. Results and
+the rate of a running stream are the same at both settings, and so are the clock stop that holds
+the lanes under result back-pressure and the gates of every stored value. A core reset sets it to 1.
 
 Resets
 ------
@@ -210,7 +218,8 @@ Accumulators                        0                                      kept
 Resident modulus sets               none                                   kept
 ERROR, CONTROL                      reset values                           kept
 Staging register                    kept                                   cleared
-AHB access in progress              ERROR if it needs the core             abandoned, no response
+AHB access in progress              ERROR if it needs the core, OKAY if    abandoned, no response
+                                    its acknowledge was seen first
 TABLE_MU commit in progress         whole or not at all                    whole or not at all
 op_ready                            0 until the core leaves reset          unchanged
 =================================== ====================================== ===============================
@@ -236,7 +245,7 @@ MAC then DRAIN of one accumulator, back to back      DRAIN includes the MAC
 DRAIN then MAC of one accumulator, back to back      MAC adds to 0
 Two TABLE_Q writes before a TABLE_MU write           the second replaces the first
 TABLE_MU write that does not match the staged entry  ERROR, nothing changes
-Access that needs the core during a core reset       ERROR, nothing changes
+Access that needs the core while core_ready is 0     ERROR, nothing changes
 Operation offered during a core reset                not accepted (op_ready 0)
 Prefetch of a set already resident or being loaded   ignored
 ==================================================== =================================================

@@ -156,9 +156,11 @@ n+17       Result buffer entry
 n+18       Output register (res_valid, res_data)
 ========== =================================================================================
 
-A result therefore leaves 18 cycles after its operation was accepted. The sequencer decides about an
-operation in the cycle after it was accepted, and the operands leave the skid buffer one cycle after
-the decision. With op_ready taken from a register, two skid entries are exactly enough for one
+A result therefore leaves 18 cycles after its operation was accepted, unless the operation found the
+lanes idle with idle_gating at 1. Idle lanes take one cycle to wake (section Clock enable path), so
+such an operation and one accepted right behind it leave after 19 cycles. The sequencer decides
+about an operation in the cycle after it was accepted, and the operands leave the skid buffer one
+cycle after the decision. With op_ready taken from a register, two skid entries are exactly enough for one
 operation per cycle, as shown in section Sequencer.
 
 Sequencer
@@ -455,7 +457,8 @@ Table read, ERROR or CONTROL read    OKAY after the crossing          Core side
 TABLE_MU write, ERROR or CONTROL     OKAY after the crossing          Core side
 write
 TABLE_MU write not matching the      one wait state, then ERROR       Fab side
-staging register
+staging register while the core is
+ready
 Error found in the address phase     ERROR                            Fab side
 (size, alignment, address, ID or
 STATUS write, core not ready)
@@ -482,9 +485,13 @@ acknowledge is 0.
 
 core_ready is a core register that is 0 during a core reset and 1 otherwise. The fab side
 synchronizes it. While it is 0, accesses that need the core get ERROR at once, and a waiting access
-drops its request and ends with ERROR. The request flip-flop is cleared asynchronously by fab_rst_n
-and is not scanned. The other control flip-flops of the slave use fab_rst_n as a synchronous reset,
-and the held request, the staging register and the read data have no reset.
+drops its request and ends with ERROR. The slave tests the synchronized acknowledge first, so an
+access that the core served before its reset ends with OKAY, and a read returns the response from
+before the reset. The reset clears acknowledge, so one raised just before the reset may be missed,
+and a TABLE_MU write can then end with ERROR after committing. The request flip-flop is cleared
+asynchronously by fab_rst_n and is not scanned. The other control flip-flops of the slave use
+fab_rst_n as a synchronous reset, and the held request, the staging register and the read data have
+no reset.
 
 Longest wait
 ~~~~~~~~~~~~

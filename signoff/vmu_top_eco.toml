@@ -15,8 +15,9 @@ lef = "$tile_views/vmu_tile.lef"
 gds = "build/tile_eco/results/asap7/vmu_tile/eco/6_final.gds"
 lib = { slow = "$tile_views/vmu_tile_slow.lib", typical = "$tile_views/vmu_tile_typical.lib", fast = "$tile_views/vmu_tile_fast.lib" }
 
-# Only cell flavours may change. The twins share outline and pins, and the clock tree and the
-# port cones were not swapped, so every cell keeps its place and every wire its shape.
+# Only cell flavours may change. The twins share outline and pins, so every cell keeps its place
+# and every wire its shape. The recovery leaves the clock tree's cells and the port cones' LVT and
+# RVT cells as they are, and its last pass also tries the port cones' SLVT cells for RVT and LVT.
 [frozen]
 start = "build/top/results/asap7/vmu_top/closed/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
