@@ -190,6 +190,9 @@ Open:
   Sign-off's 60 ps limit is at TT, where R42's worst is 45.1 ps.
 - T12, the accumulate loop, carries about 744 ps of logic against the plan's 650 ps (R3); the
   tile still meets setup with 88.6 ps to spare.
+- `signoff/` also holds the locked limits of a 1.15 GHz speed grade (`vmu_tile_1150.limits.toml`,
+  `vmu_top_1150.limits.toml`, core_clk 869 ps). No configuration, constraint or build of that grade
+  has landed, and nothing in this repository uses the two files yet.
 
 ## Using the repository
 
